@@ -1,0 +1,61 @@
+// Registered input buffer of one stream at the north edge
+//
+// ready is a flip-flop: it is high in a cycle only if the consumer said, in
+// the cycle before, that a beat may be taken (allow). The consumer gives allow
+// only when this register is empty or is emptied at the edge that would take
+// the new beat, and it never stalls a beat, so no skid entry is needed and a
+// beat taken at edge n is in out_data from cycle n + 1 on. The data register
+// loads in every cycle in which the consumer does not need it held (load),
+// whatever valid and ready say, so neither fans out to the data enables; side
+// information (the beat's place, from the consumer) is stored with the beat.
+// ready and out_valid are cleared by the compute reset.
+module stream_in #(
+  parameter int W  = 256,
+  parameter int SW = 1
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          in_valid,
+  output logic          in_ready,
+  input  logic [W-1:0]  in_data,
+  input  logic [SW-1:0] in_side,
+
+  input  logic          allow,
+  input  logic          load,
+  input  logic          out_pop,
+  output logic          fire,
+  output logic          out_valid,
+  output logic [W-1:0]  out_data,
+  output logic [SW-1:0] out_side
+);
+
+  logic ready_q;
+  logic valid_q;
+
+  assign fire     = in_valid & ready_q;
+  assign in_ready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else begin
+      ready_q <= allow;
+      if (fire)
+        valid_q <= 1'b1;
+      else if (out_pop)
+        valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= in_data;
+      out_side <= in_side;
+    end
+  end
+
+  assign out_valid = valid_q;
+
+endmodule
