@@ -1,0 +1,91 @@
+# wragby_ssa, functional mode
+
+# compute clock
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# fabric clock
+create_clock -name hclk -period 1250 [get_ports hclk]
+set_clock_uncertainty -setup 35 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# test controls held off
+# Functional mode never shifts, so scan_en is 0 and the scan muxes pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers and clock gates in use, so test_mode is 0.
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+# The L2 slice abuts the north edge and the fabric the south edge, each with a register and a buffer at its pins.
+if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 8 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAM typical views
+# Both SRAMs have a typical Liberty view only, so their own delays take a 10% derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+source /opt/signoff/sdc.tcl
+
+# stream interfaces on clk
+set compute [at_mean_arrival clk]
+set stream_inputs [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}]
+set stream_outputs [get_ports {activation_ready weight_ready result_valid result_data*}]
+set_input_delay {*}$compute -max 375 $stream_inputs
+set_input_delay {*}$compute -min 0 $stream_inputs
+set_output_delay {*}$compute -max 333 $stream_outputs
+set_output_delay {*}$compute -min 0 $stream_outputs
+
+# scan and test ports on clk
+# They carry no functional data, so the tester's side takes 10% of the period (71 ps), which leaves the wire
+# from the south edge to a chain's first or last flop anywhere in the band.
+set compute_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}]
+set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$compute -max 71 $compute_scan_inputs
+set_input_delay {*}$compute -min 0 $compute_scan_inputs
+set_output_delay {*}$compute -max 71 $compute_scan_outputs
+set_output_delay {*}$compute -min 0 $compute_scan_outputs
+
+# AHB-Lite interface on hclk
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata* hresetn}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max 690 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 690 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# scan chain 8 on hclk
+# As on clk, 10% of the period (125 ps) goes to the tester's side.
+set_input_delay {*}$fabric -max 125 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric -max 125 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+
+# compute-domain reset
+# rst_n is asserted with no relation to either clock and enters a two-stage synchronizer in each domain.
+set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+# Its synchronizers take any arrival, so it has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
+
+# command crossing, hclk to clk
+# The request bit is synchronized and the command bank is held until the answer returns, so one clk period bounds
+# every path and keeps the bank ahead of the request.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The clocks have no fixed phase, so hold between them means nothing.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# status crossing, clk to hclk
+# The answer, ready level and status copies are synchronized or held under the loop's handshake, bounded as above.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The clocks have no fixed phase, so hold between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,49 @@
+include = "signoff/ssa_tile.limits.toml"
+design = "designs/ssa_tile.json"
+
+[files]
+synth = "build/ssa_tile/synth.v"
+def = "build/ssa_tile/final.def"
+gds = "build/ssa_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssa_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssa_tile.shift.sdc"]
+
+# distribution interface, functional
+# Budgets from the top's distribution registers, stated in constraints/ssa_tile.func.sdc.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# tester interface, shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+# test control
+# The tile has no reset synchronizer or clock gate that test mode bypasses, so test_mode reaches no logic. The
+# port stays so that the tile's scan controls match the top's on every tile edge.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no logic that test mode changes; the port only completes the scan controls at the tile edge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
