@@ -1,0 +1,98 @@
+# wragby_ssa clock tree
+
+source [file dirname [info script]]/setup.tcl
+set stage clock
+set previous place
+set flow_corners {SS FF}
+source flow/lib/open.tcl
+
+# take the SRAMs off the tree
+# The tree builder puts SRAMs and tiles on one macro tree and clocks the SRAMs well ahead of their flops, so
+# the SRAM clock pins are cut here and hung on the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_pins [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "clock: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# price the tree on M5
+set_wire_rc -clock -layer M5
+
+# build the trees
+# The tiles' clock pins are balanced against the top's flops by the insertion delay in the tile views.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 60
+
+# hang each SRAM on the nearest leaf of the clk register tree
+# A leaf is a tree net that clocks flip-flops of the top and traces back to the clk port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set through [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$through eq "NULL" || [$through getNet] eq "NULL"} { return "" }
+        set net [$through getNet]
+    }
+    return ""
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [clock_port $net] eq "clk"} {
+            lassign [[$iterm getInst] getLocation] x y
+            dict set leaves [$net getName] [list $net $x $y]
+        }
+    }
+}
+puts "clock: [dict size $leaves] leaf nets of clk"
+foreach entry $sram_pins {
+    lassign $entry pin root
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e30
+    dict for {name leaf} $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "clock: no register leaf for [[$pin getInst] getName]" }
+    $pin connect $best
+    puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# time the ports against the tree
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# repair setup at SS, then hold at FF
+# Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# report the tree
+estimate_parasitics -placement
+file mkdir $build_dir/reports
+report_clock_skew > $build_dir/reports/clock.skew.txt
+report_clock_latency > $build_dir/reports/clock.latency.txt
+source flow/lib/place_report.tcl
+source flow/lib/save.tcl

@@ -1,0 +1,238 @@
+# wragby_ssa floorplan
+
+source [file dirname [info script]]/setup.tcl
+set stage floorplan
+
+# read the netlist
+source flow/lib/physical.tcl
+source flow/lib/libraries.tcl
+read_verilog $netlist
+link_design $design
+source flow/lib/constraints.tcl
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# find macros by master
+proc instances_of {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+set tiles [instances_of ssa_tile]
+set banks [instances_of fakeram_256x128]
+set staging [instances_of fakeram7_64x256]
+lassign [size_of [lindex $tiles 0]] tile_width tile_height
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+lassign [size_of [lindex $staging 0]] staging_width staging_height
+
+# size the die from the macros
+# The tile rows fix the width, the tallest SRAM fixes the band, and the band then grows until the die is
+# die_aspect times as wide as it is tall.
+set row_width [expr {4 * $tile_width + 3 * $tile_channel}]
+set band_height [expr {max($bank_height, 2 * $staging_height + $sram_channel) + 2 * $band_margin}]
+set die_width [expr {$row_width + 2 * $edge_margin}]
+set die_height [expr {2 * $tile_height + $band_height + 2 * $edge_margin}]
+if {$die_width < $die_aspect * $die_height} {
+    set die_width [expr {$die_aspect * $die_height}]
+} else {
+    set die_height [expr {$die_width / $die_aspect}]
+    set band_height [expr {$die_height - 2 * $tile_height - 2 * $edge_margin}]
+}
+set row_height 0.27
+set site_width 0.054
+set die_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
+set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "floorplan: tiles %.2f x %.2f um, band %.2f um, die %.2f x %.2f um (%.3f:1)" \
+    $tile_width $tile_height $band_height $die_width $die_height [expr {$die_width / $die_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set die [$block getDieArea]
+
+# snap to the row grid
+proc snap_x {x} { expr {round($x / 0.054) * 0.054} }
+proc snap_y {y} { expr {round($y / 0.27) * 0.27} }
+
+# place the tiles in two rows of four
+# South-row tiles stand R0 and north-row tiles MX, so every tile's pin edge faces the band.
+set row_start [expr {($die_width - $row_width) / 2}]
+set south_y [snap_y $edge_margin]
+set north_y [snap_y [expr {$die_height - $edge_margin - $tile_height}]]
+foreach inst $tiles {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    set column [expr {$index % 4}]
+    set x [snap_x [expr {$row_start + $column * ($tile_width + $tile_channel)}]]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation MX
+    }
+    set column_center($column) [expr {$x + $tile_width / 2}]
+}
+
+# keep the channels between tiles plain
+# They carry wires only, so that buffers on the nets over the tiles go to the band and not to the channels.
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+    set x0 [expr {$row_start + ($column + 1) * $tile_width + $column * $tile_channel}]
+    foreach y [list $south_y $north_y] {
+        set box [list [expr {round($x0 * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round(($x0 + $tile_channel) * $dbu)}] [expr {round(($y + $tile_height) * $dbu)}]]
+        odb::dbBlockage_create $block {*}$box
+        lappend channels $box
+    }
+}
+
+# find the band
+set band_bottom [expr {$south_y + $tile_height}]
+set band_top $north_y
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set die_middle [expr {$die_width / 2}]
+
+# place the output staging in the middle
+# Two stacks of two face a central channel: the west stack is mirrored so that its pins face east.
+set staging_bottom [snap_y [expr {$band_middle - $staging_height - $sram_channel / 2}]]
+set staging_top [snap_y [expr {$band_middle + $sram_channel / 2}]]
+set west_staging [snap_x [expr {$die_middle - $staging_channel / 2 - $staging_width}]]
+set east_staging [snap_x [expr {$die_middle + $staging_channel / 2}]]
+foreach inst $staging location [list \
+        [list $west_staging $staging_bottom] [list $west_staging $staging_top] \
+        [list $east_staging $staging_bottom] [list $east_staging $staging_top]] \
+        orientation {MY MY R0 R0} {
+    place_macro -macro_name [$inst getName] -location $location -orientation $orientation
+}
+
+# place the activation buffers beside the staging
+# Each faces away from the middle, towards the logic channel between it and the weight banks.
+set bank_y [snap_y [expr {$band_middle - $bank_height / 2}]]
+set activation [lmap inst $banks { expr {[string match *u_feeder* [$inst getName]] ? $inst : [continue]} }]
+set west_activation [snap_x [expr {$west_staging - $sram_channel - $bank_width}]]
+set east_activation [snap_x [expr {$east_staging + $staging_width + $sram_channel}]]
+place_macro -macro_name [[lindex $activation 0] getName] -location [list $west_activation $bank_y] -orientation R0
+place_macro -macro_name [[lindex $activation 1] getName] -location [list $east_activation $bank_y] -orientation MY
+
+# place the weight banks at their tile columns
+# Sets A and B of bank c stand as a pair with their pins facing a channel between them, as near to the
+# middle of tile column c as the middle group and the next pair inward allow.
+set pair_width [expr {2 * $bank_width + $sram_channel}]
+set pair_left(1) [expr {min($column_center(1) - $pair_width / 2, $west_activation - $sram_channel - $pair_width)}]
+set pair_left(0) [expr {min($column_center(0) - $pair_width / 2, $pair_left(1) - $sram_channel - $pair_width)}]
+set pair_left(2) [expr {max($column_center(2) - $pair_width / 2, $east_activation + $bank_width + $sram_channel)}]
+set pair_left(3) [expr {max($column_center(3) - $pair_width / 2, $pair_left(2) + $pair_width + $sram_channel)}]
+foreach inst $banks {
+    if {![regexp {g_bank\\?\[([0-9]+)\\?\]\.g_set\\?\[([0-9]+)} [$inst getName] -> bank set]} continue
+    set x [snap_x [expr {$pair_left($bank) + $set * ($bank_width + $sram_channel)}]]
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation [expr {$set ? "R0" : "MY"}]
+}
+
+# order the pin groups by bit
+proc ordered_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [lmap port [get_ports $pattern] { get_full_name $port }]
+        if {![llength $found]} { error "no port matches $pattern" }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+set pin_pitch [expr {2 * 0.064 * 1.25}]
+
+# place the streams on the north edge over the band
+set north_count 0
+foreach {group patterns} $north_groups {
+    set names($group) [ordered_ports $patterns]
+    incr north_count [llength $names($group)]
+}
+set start [expr {$die_middle - $north_count * $pin_pitch / 2}]
+foreach {group patterns} $north_groups {
+    set end [expr {$start + [llength $names($group)] * $pin_pitch}]
+    set_io_pin_constraint -pin_names $names($group) -region [format "top:%.3f-%.3f" $start $end]
+    set_io_pin_constraint -pin_names $names($group) -group -order
+    set start $end
+}
+
+# put the fabric west of clk, and clocks, resets and scan east of it
+set west [ordered_ports $south_west]
+set east [ordered_ports $south_east]
+set_io_pin_constraint -pin_names $west -region [format "bottom:%.3f-%.3f" \
+    [expr {$die_middle - 1 - [llength $west] * $pin_pitch}] [expr {$die_middle - 1}]]
+set_io_pin_constraint -pin_names $west -group -order
+set_io_pin_constraint -pin_names $east -region [format "bottom:%.3f-%.3f" \
+    [expr {$die_middle + 1}] [expr {$die_middle + 1 + [llength $east] * $pin_pitch}]]
+set_io_pin_constraint -pin_names $east -group -order
+place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+# fix clk at the middle of the south edge
+# It rises through the channel between the middle tiles of the south row to the band.
+# The pin is one track wide, since M7 takes only the widths of its width table (0.032, 0.16 um and up).
+place_pin -pin_name clk -layer M7 -location [list [snap_x $die_middle] 0] -pin_size {0.032 0.512} \
+    -force_to_die_boundary -placed_status
+
+# insert taps
+# The row pieces left in the plain channels hold no cells, so they go again with their taps and endcaps.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+proc in_channel {box} {
+    foreach channel $::channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { return 1 }
+    }
+    return 0
+}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox]]} { odb::dbInst_destroy $inst }
+}
+foreach row [$block getRows] {
+    if {[in_channel [$row getBBox]]} { odb::dbRow_destroy $row }
+}
+
+# connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# build rails, straps and mesh
+# M5 and M6 straps feed the rows of the band and join the tiles' M5 pins from M6. M7 to M9 carry the mesh,
+# with M8 and M9 as the supply pins. The cut pitches keep the stacked vias apart as the kit's rules ask.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 2}] -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$mesh_pitch / 2}] -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $mesh_pitch}] -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $mesh_pitch}] -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# join the tiles from M6
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ssa_tile -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# join the SRAM rails from M5
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+pdngen
+
+# swap in scan flops
+source flow/lib/scan_swap.tcl
+
+source flow/lib/floorplan_report.tcl
+source flow/lib/save.tcl

@@ -1,0 +1,79 @@
+# wragby_ssa settings
+
+# design
+set design wragby_ssa
+set build_dir $::env(BUILD_DIR)
+set netlist $build_dir/synth.v
+set sdc_file constraints/wragby_ssa.func.sdc
+set tile_views build/ssa_tile/views
+set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+    $tile_views/ssa_tile.lef]
+set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+    $tile_views/ssa_tile_{corner}.lib]
+
+# routing
+# Signals use M2 to M7 and pass over the tiles on M6 and M7; M8 and M9 hold the power mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {M7}
+
+# floorplan
+set die_aspect 1.6
+set edge_margin 2.16
+set tile_channel 10.8
+set band_margin 8.1
+set sram_channel 8.1
+set staging_channel 16.2
+set macro_halo 2.0
+set tap_distance 25
+
+# pins
+# Streams face the L2 slice on the north edge above the middle of the band; the fabric, clocks, resets and
+# scan ports use the south edge, with clk at its middle.
+set north_groups [list \
+    weight     {weight_valid weight_ready weight_data[*]} \
+    activation {activation_valid activation_ready activation_data[*]} \
+    result     {result_valid result_ready result_data[*]}]
+set south_west {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]
+                ahb_hrdata[*] ahb_hreadyout ahb_hresp}
+set south_east {hclk hresetn rst_n scan_en test_mode scan_in[*] scan_out[*]}
+
+# power grid
+# Supply bumps stand 43.2 um apart over the M9 straps, VDD and VSS in a checkerboard (signoff/wragby_ssa.toml,
+# [power] sources). The mesh is laid at half the bump pitch, so that every bump lands on a strap of its net.
+set bump_pitch 43.2
+set mesh_pitch [expr {$bump_pitch / 2}]
+
+# scan
+# Chains 0 to 7 run on clk, each through the top's own flops near tile k and then tile k's two chains.
+# Chain 8 holds the hclk flops.
+set scan_chains 9
+set scan_domains {clk {0 1 2 3 4 5 6 7} hclk {8}}
+set scan_strip_rows 2
+set scan_blocks {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
+
+# placement
+# In this sparse die the placer's own repair passes buffered the long wires of its early, spread-out
+# placements and grew the logic by half or more (runs/005), so repair waits for the legal placement.
+set place_density 0.60
+set place_options {-keep_resize_below_overflow 0}
+
+# reports
+set register_files {}
+set path_probes {}
+
+# floorplan checks
+set pin_sides {top {activation_* weight_* result_*} bottom *}
+set top_signal_layer M7
+set supply_pin_layer M9
+set max_utilization_growth 0.04
+set macro_orientations {ssa_tile {R0 MX} fakeram* {R0 MY}}
+set macro_rows {ssa_tile {R0 MX}}
+set macro_keepout $macro_halo
+
+# repair margins
+# Setup keeps 15 ps in hand for the routed wires. Hold keeps 20 ps at FF, for routing and for the SRAMs,
+# whose typical views take the 10% derate only.
+set setup_margin 15
+set hold_margin 20
+set route_adjustment 0.25
