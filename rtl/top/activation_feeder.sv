@@ -1,9 +1,11 @@
 // Activation feeder: fills one activation buffer and reads the other
 //
 // Port side. Activation tiles are taken in the order of the queued layers,
-// tile k into buffer k mod 2. A tile is opened when the sequencer says that
-// its buffer can take words from the next cycle on (buf_avail); a beat is then
-// taken at most every other cycle, and the tile closes with its K/4-th beat.
+// tile k into buffer k mod 2. A tile is opened when the sequencer says that a
+// layer waits for tiles (af_avail) and that the tile's buffer can take words
+// from the next cycle on (buf_avail); the sequencer counts the opened tiles.
+// A beat is then taken at most every other cycle, and the tile closes with its
+// K/4-th beat.
 //
 // Write side. A beat taken at edge n is written as word 2b in cycle n + 1 and
 // word 2b + 1 in cycle n + 2, straight from the stream register. tile_done
@@ -20,7 +22,6 @@ module activation_feeder (
   // stream register
   input  logic         fire,
   output logic         allow,
-  output logic         load,
   output logic [8:0]   beat_side,
   input  logic         h_valid,
   input  logic [255:0] h_data,
@@ -33,7 +34,6 @@ module activation_feeder (
   input  logic [1:0]   buf_avail,
   output logic         tile_open,
   output logic         tile_open_buf,
-  output logic         tile_closed,
   output logic         tile_done,
   output logic         tile_done_buf,
 
@@ -48,36 +48,30 @@ module activation_feeder (
   // ---------------------------------------------------------------------------
   // Port side: which tile and beat the next beat is
   logic       pt_open;
-  logic       closed_q;
   logic       pt_buf;
   logic [6:0] pt_beat;
   logic [6:0] pt_last_beat;
   logic       beat_last;
   logic       open_now;
   logic       close_now;
-  logic       open_next;
   logic [6:0] beats_m1;
 
   assign beat_last = (pt_beat == pt_last_beat);
   assign close_now = fire & beat_last;
-  // No tile opens in the cycle after one closed: the sequencer moves its
-  // tile count in that cycle
-  assign open_now  = ~pt_open & ~closed_q & af_avail & buf_avail[pt_buf];
-  assign open_next = open_now | (pt_open & ~close_now);
+  assign open_now  = ~pt_open & af_avail & buf_avail[pt_buf];
   // One beat at most every other cycle: never ready in the cycle after a take
-  assign allow     = open_next & ~fire;
+  // (which also covers the cycle after a tile's last beat)
+  assign allow     = (open_now | pt_open) & ~fire;
   // K/4 - 1 beats: 4 x pairs - 1, with pairs = 32 giving 127
   assign beats_m1  = {af_pairs, 2'b00} - 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pt_open      <= 1'b0;
-      closed_q     <= 1'b0;
       pt_buf       <= 1'b0;
       pt_beat      <= 7'd0;
       pt_last_beat <= 7'd0;
     end else begin
-      closed_q <= close_now;
       if (open_now) begin
         pt_open      <= 1'b1;
         pt_beat      <= 7'd0;
@@ -93,7 +87,6 @@ module activation_feeder (
 
   assign tile_open     = open_now;
   assign tile_open_buf = pt_buf;
-  assign tile_closed   = close_now;
   assign beat_side     = {pt_beat, pt_buf, beat_last};
 
   // ---------------------------------------------------------------------------
@@ -117,8 +110,6 @@ module activation_feeder (
   end
 
   assign h_pop         = h_valid & wr_phase;
-  // The stream register holds its beat through the cycle of word 2b
-  assign load          = ~(h_valid & ~wr_phase);
   assign wr_addr       = {wr_beat, wr_phase};
   assign wr_word       = wr_phase ? h_data[255:128] : h_data[127:0];
   assign tile_done     = h_valid & wr_phase & wr_last;

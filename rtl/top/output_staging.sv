@@ -50,7 +50,6 @@ module output_staging #(
   assign rd_row  = rd_cnt[5:0];
   assign rd_go   = (wr_cnt != rd_cnt) & ~row_valid & ({1'b0, out_count} + {2'b00, inflight} < 3'd3);
   assign row_end = rd_go & (rd_beat == 3'(BEATS - 1));
-  assign room8   = (reserved <= 7'd56);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,6 +57,7 @@ module output_staging #(
       rd_cnt    <= 7'd0;
       rd_beat   <= 3'd0;
       reserved  <= 7'd0;
+      room8     <= 1'b0;
       row_end_q <= 1'b0;
       inflight  <= 1'b0;
     end else begin
@@ -74,6 +74,8 @@ module output_staging #(
       // A row read out frees its reservation a cycle later
       row_end_q <= row_end;
       reserved  <= reserved + (reserve8 ? 7'd8 : 7'd0) - (row_end_q ? 7'd1 : 7'd0);
+      // Taken a cycle late: passes start at least eight cycles apart
+      room8     <= (reserved <= 7'd56);
       inflight  <= rd_go;
     end
   end

@@ -43,7 +43,6 @@ module sequencer #(
   output logic [1:0]  buf_avail,
   input  logic        tile_open,
   input  logic        tile_open_buf,
-  input  logic        tile_closed,
   input  logic        tile_done,
   input  logic        tile_done_buf,
 
@@ -149,41 +148,41 @@ module sequencer #(
   // Activation port: the layer af_ptr takes its tiles in turn
   logic af_last_tile;
 
-  assign af_avail     = (af_ptr != wr_ptr);
+  assign af_avail     = (af_ptr != wr_ptr_q);
   assign af_pairs     = q_pairs[af_ptr[0]];
 
-  // Whether the port's tile is its layer's last, compared a cycle late: a tile
-  // closes at least eight cycles after the one before it, and at least nine
-  // after its layer was queued, and its count moves a cycle after it closes
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      af_last_tile <= 1'b0;
-    else
-      af_last_tile <= (af_tile == q_tlast[af_ptr[0]]);
-  end
-
-  // The port's tile count moves a cycle after the tile's last beat is taken,
-  // off the path of the stream's valid; the feeder opens no tile in that cycle
-  logic tile_closed_q;
+  // The port counts the tiles it opens, so the count does not wait on the
+  // stream's valid. A layer waits for tiles from the second cycle after it is
+  // queued (wr_ptr_q), so the last-tile compare may be registered: a tile
+  // opens at least eight cycles after the one before it.
+  logic [1:0] wr_ptr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr        <= 2'd0;
-      hd_ptr        <= 2'd0;
-      wp_ptr        <= 2'd0;
-      af_ptr        <= 2'd0;
-      af_tile       <= 16'd0;
-      loaded        <= 2'b00;
-      tile_closed_q <= 1'b0;
+      wr_ptr_q     <= 2'd0;
+      af_last_tile <= 1'b0;
     end else begin
-      tile_closed_q <= tile_closed;
+      wr_ptr_q     <= wr_ptr;
+      af_last_tile <= (af_tile == q_tiles[af_ptr[0]] - 16'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr  <= 2'd0;
+      hd_ptr  <= 2'd0;
+      wp_ptr  <= 2'd0;
+      af_ptr  <= 2'd0;
+      af_tile <= 16'd0;
+      loaded  <= 2'b00;
+    end else begin
       if (enqueue)
         wr_ptr <= wr_ptr + 2'd1;
       if (retire)
         hd_ptr <= hd_ptr + 2'd1;
       if (wl_closed)
         wp_ptr <= wp_ptr + 2'd1;
-      if (tile_closed_q) begin
+      if (tile_open) begin
         if (af_last_tile) begin
           af_tile <= 16'd0;
           af_ptr  <= af_ptr + 2'd1;
@@ -205,7 +204,6 @@ module sequencer #(
   logic [1:0] bfill;
   logic [1:0] bfull;
 
-  assign rn_lastpair = (rn_j == rn_jlast);
   assign rn_endnow   = rn_active & rn_lastpair & (rn_s == 3'd7);
   assign retire      = rn_endnow & rn_lastpass;
 
@@ -236,7 +234,6 @@ module sequencer #(
   assign nx_known     = (nx_ptr != wr_ptr) & loaded[nx_slot];
   assign nx_final     = ~q_dense[nx_slot] | nx_h;
   assign nx_clear     = q_clear[nx_slot] & ~nx_h;
-  assign nx_drain     = q_drain[nx_slot] & nx_final;
   assign nx_pa0       = nx_h ? nx_pairs : 5'd0;
   assign nx_pairs_m1  = nx_pairs - 5'd1;
 
@@ -252,6 +249,7 @@ module sequencer #(
       rn_j        <= 5'd0;
       rn_s        <= 3'd0;
       rn_jlast    <= 5'd0;
+      rn_lastpair <= 1'b0;
       rn_buf      <= 1'b0;
       rn_slot     <= 1'b0;
       rn_clear    <= 1'b0;
@@ -268,6 +266,7 @@ module sequencer #(
       rn_j        <= 5'd0;
       rn_s        <= 3'd0;
       rn_jlast    <= nx_pairs_m1;
+      rn_lastpair <= (nx_pairs_m1 == 5'd0);
       rn_buf      <= nx_buf;
       rn_slot     <= nx_slot;
       rn_clear    <= nx_clear;
@@ -292,20 +291,25 @@ module sequencer #(
         rn_active <= 1'b0;
       rn_s <= rn_s + 3'd1;
       if (rn_s == 3'd7) begin
-        rn_j <= rn_j + 5'd1;
-        wpa  <= wpa + 5'd1;
+        rn_j        <= rn_j + 5'd1;
+        wpa         <= wpa + 5'd1;
+        rn_lastpair <= (rn_j + 5'd1 == rn_jlast);
       end
     end
   end
 
-  // Whether the next pass's tile is its layer's last, compared a cycle late:
-  // a pass starts at least eight cycles after the one before it, and long
-  // after its layer was queued (its weights must be loaded)
+  // Whether the next pass's tile is its layer's last, and whether it drains,
+  // taken a cycle late: a pass starts at least eight cycles after the one
+  // before it, and long after its layer was queued (its weights must be
+  // loaded)
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       nx_last_tile <= 1'b0;
-    else
+      nx_drain     <= 1'b0;
+    end else begin
       nx_last_tile <= (nx_tile == q_tlast[nx_slot]);
+      nx_drain     <= q_drain[nx_slot] & nx_final;
+    end
   end
 
   // First pair of the next pass: in the last pair of the running pass if the

@@ -4,17 +4,19 @@
 // the cycle before, that a beat may be taken (allow). The consumer gives allow
 // only when this register is empty or is emptied at the edge that would take
 // the new beat, and it never stalls a beat, so no skid entry is needed and a
-// beat taken at edge n is in out_data from cycle n + 1 on. The data register
-// loads in every cycle in which the consumer does not need it held (load),
-// whatever valid and ready say, so neither fans out to the data enables; side
-// information (the beat's place, from the consumer) is stored with the beat.
-// ready and out_valid are cleared by the compute reset.
+// beat taken at edge n is in out_data from cycle n + 1 on. The data register's
+// clock is gated by the take itself (valid and ready), so the stream's late
+// valid reaches one clock gate rather than the data enables, and the data hold
+// until the next beat. Side information (the beat's place, from the consumer)
+// is stored with the beat. ready and out_valid are cleared by the compute
+// reset.
 module stream_in #(
   parameter int W  = 256,
   parameter int SW = 1
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          in_valid,
   output logic          in_ready,
@@ -22,7 +24,6 @@ module stream_in #(
   input  logic [SW-1:0] in_side,
 
   input  logic          allow,
-  input  logic          load,
   input  logic          out_pop,
   output logic          fire,
   output logic          out_valid,
@@ -32,6 +33,7 @@ module stream_in #(
 
   logic ready_q;
   logic valid_q;
+  logic data_clk;
 
   assign fire     = in_valid & ready_q;
   assign in_ready = ready_q;
@@ -49,11 +51,16 @@ module stream_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= in_data;
-      out_side <= in_side;
-    end
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clock (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
+    out_side <= in_side;
   end
 
   assign out_valid = valid_q;

@@ -76,7 +76,6 @@ module wragby_ssa (
   // Activation stream and feeder
   logic         act_fire;
   logic         act_allow;
-  logic         act_load;
   logic [8:0]   act_side_in;
   logic         act_h_valid;
   logic [255:0] act_h_data;
@@ -86,12 +85,12 @@ module wragby_ssa (
   stream_in #(.W(256), .SW(9)) u_act_in (
     .clk       (clk),
     .rst_n     (rst_c_n),
+    .scan_en   (scan_en),
     .in_valid  (activation_valid),
     .in_ready  (activation_ready),
     .in_data   (activation_data),
     .in_side   (act_side_in),
     .allow     (act_allow),
-    .load      (act_load),
     .out_pop   (act_h_pop),
     .fire      (act_fire),
     .out_valid (act_h_valid),
@@ -104,7 +103,6 @@ module wragby_ssa (
   logic [1:0]  buf_avail;
   logic        tile_open;
   logic        tile_open_buf;
-  logic        tile_closed;
   logic        tile_done;
   logic        tile_done_buf;
   logic        a_rd_en;
@@ -118,7 +116,6 @@ module wragby_ssa (
     .rst_n         (rst_c_n),
     .fire          (act_fire),
     .allow         (act_allow),
-    .load          (act_load),
     .beat_side     (act_side_in),
     .h_valid       (act_h_valid),
     .h_data        (act_h_data),
@@ -129,7 +126,6 @@ module wragby_ssa (
     .buf_avail     (buf_avail),
     .tile_open     (tile_open),
     .tile_open_buf (tile_open_buf),
-    .tile_closed   (tile_closed),
     .tile_done     (tile_done),
     .tile_done_buf (tile_done_buf),
     .rd_en         (a_rd_en),
@@ -152,12 +148,12 @@ module wragby_ssa (
   stream_in #(.W(88), .SW(12)) u_wt_in (
     .clk       (clk),
     .rst_n     (rst_c_n),
+    .scan_en   (scan_en),
     .in_valid  (weight_valid),
     .in_ready  (weight_ready),
     .in_data   (weight_data[87:0]),
     .in_side   (wt_side_in),
     .allow     (wt_allow),
-    .load      (1'b1),
     .out_pop   (wt_h_pop),
     .fire      (wt_fire),
     .out_valid (wt_h_valid),
@@ -237,7 +233,6 @@ module wragby_ssa (
     .buf_avail       (buf_avail),
     .tile_open       (tile_open),
     .tile_open_buf   (tile_open_buf),
-    .tile_closed     (tile_closed),
     .tile_done       (tile_done),
     .tile_done_buf   (tile_done_buf),
     .wq_avail        (wq_avail),
