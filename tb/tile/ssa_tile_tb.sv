@@ -120,6 +120,7 @@ module ssa_tile_tb;
   logic [43:0] plan_weight_block[MAX_CYCLES];
   bit plan_drain_valid[MAX_CYCLES];
   logic [2:0] plan_drain_pixel[MAX_CYCLES];
+  bit plan_reset[MAX_CYCLES];
   logic [COLUMNS-1:0] plan_expect_mask[MAX_CYCLES];
   logic [32*COLUMNS-1:0] plan_expect_value[MAX_CYCLES];
   int plan_length = 0;
@@ -138,6 +139,7 @@ module ssa_tile_tb;
       plan_weight_block[cycle] = 44'(draw_word());
       plan_drain_valid[cycle] = 0;
       plan_drain_pixel[cycle] = 3'(draw(8));
+      plan_reset[cycle] = 0;
       plan_expect_mask[cycle] = '0;
       plan_expect_value[cycle] = '0;
     end
@@ -174,9 +176,18 @@ module ssa_tile_tb;
 
   function automatic void plan_drain(input int cycle, input int pixel);
     if (plan_drain_valid[cycle]) $fatal(1, "two drains planned in cycle %0d", cycle);
+    if (plan_reset[cycle]) $fatal(1, "drain planned in reset cycle %0d", cycle);
     plan_extend(cycle + 3);
     plan_drain_valid[cycle] = 1;
     plan_drain_pixel[cycle] = 3'(pixel);
+  endfunction
+
+  // plan rst_n low in one cycle, with no write or drain in it
+  function automatic void plan_reset_cycle(input int cycle);
+    if (plan_window_valid[cycle] || plan_weight_valid[cycle] || plan_drain_valid[cycle])
+      $fatal(1, "a write or drain planned in reset cycle %0d", cycle);
+    plan_extend(cycle);
+    plan_reset[cycle] = 1;
   endfunction
 
   // plan a drain whose columns must equal fixed values as well as the model
@@ -279,7 +290,14 @@ module ssa_tile_tb;
           check_count++;
           fail($sformatf("cycle %0d: drain_result column %0d changed to %h with drain_result_valid low",
                          plan_cycle, column, drain_result[32*column +: 32]));
+          held_value[32*column +: 32] = drain_result[32*column +: 32];
         end
+
+      // A reset may end a drain between its stages, so the value to hold is the one seen after it
+      if (held_known == '0) begin
+        held_value = drain_result;
+        held_known = '1;
+      end
     end
   endtask
 
@@ -395,14 +413,13 @@ module ssa_tile_tb;
 
   // Sample in the middle of each cycle. Inputs change a quarter period after
   // the rising edge, so that no register behind a clock gate takes a new value early.
+  // The reset is synchronous, so a cycle with rst_n low still shows the state from before it.
   always @(negedge clk) begin
+    if (reset_edges >= 2) model_check();
     if (rst_n !== 1'b1) begin
-      if (reset_edges >= 2 && drain_result_valid !== 1'b0)
-        fail($sformatf("drain_result_valid is %b during reset", drain_result_valid));
       reset_edges++;
       model_reset();
     end else begin
-      if (reset_edges >= 2) model_check();
       model_step();
     end
     model_cycle++;
@@ -414,6 +431,7 @@ module ssa_tile_tb;
       @(posedge clk);
       #(period_ns / 4.0);
       if (cycle < plan_length) begin
+        rst_n = !plan_reset[cycle];
         window_valid = plan_window_valid[cycle];
         window_swap = plan_window_swap[cycle];
         window_data0 = plan_window_data0[cycle];
@@ -426,6 +444,7 @@ module ssa_tile_tb;
         drain_valid = plan_drain_valid[cycle];
         drain_pixel = plan_drain_pixel[cycle];
       end else begin
+        rst_n = 1'b1;
         window_valid = 1'b0;
         weight_valid = 1'b0;
         drain_valid = 1'b0;
@@ -538,13 +557,45 @@ module ssa_tile_tb;
       plan_drain(t + 16 + pixel + 6, pixel);
     end
     for (int pixel = 0; pixel < PIXELS; pixel++) plan_drain(t + 30 + pixel, pixel);
+
+    // a one-cycle reset in d + 1 ends the drain of pixel 2, the output keeps pixel 0's result
+    t = 150;
+    plan_drain_expect(t, 0, 32'h4000_0000);
+    plan_drain(t + 10, 2);
+    plan_reset_cycle(t + 11);
+    $display("latency: one-cycle reset in cycle %0d after the drain of cycle %0d", t + 11, t + 10);
+
+    // check the tile after it
+    t = 180;
+    plan_same_shadows(t, single_block(8'h38, 1));
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      plan_window(t + pixel, {48'h0, 8'(8'h40 + 8 * pixel), 8'h0}, 64'h0, pixel, 1, pixel == 0);
+      plan_drain(t + pixel + 7, pixel);
+    end
+    for (int column = 0; column < COLUMNS; column++) plan_drain_expect_column(t + 14, column, 32'h4380_0000);
+
+    // resets of one and four cycles in d + 2, d + 3 and d + 1 of a drain
+    t = 200;
+    plan_drain(t, 7);
+    plan_reset_cycle(t + 2);
+    plan_drain(t + 10, 6);
+    plan_reset_cycle(t + 13);
+    plan_drain(t + 20, 5);
+    for (int cycle = t + 21; cycle < t + 25; cycle++) plan_reset_cycle(cycle);
+    $display("latency: resets in cycles %0d, %0d and %0d to %0d cut drains in flight", t + 2, t + 13, t + 21, t + 24);
+
+    // check the tile after them
+    t = 240;
+    plan_same_shadows(t, single_block(8'h38, 3));
+    plan_window(t, {32'h0, 8'h48, 24'h0}, {32'h0, 8'h38, 24'h0}, 4, 1, 1);
+    plan_drain_expect(t + 7, 4, 32'h40A0_0000);
   endfunction
 
-  // window halves and the shadow to active swap
+  // back-to-back window writes and the shadow to active swap
   function automatic void build_swap();
     logic [63:0] data0, data1;
     plan_clear();
-    $display("swap: shadow writes around the swap of each row, window half alternation");
+    $display("swap: shadow writes around the swap of each row, back-to-back window writes");
     plan_same_shadows(8, single_block(8'h38, 0));
     plan_window(8, {56'h0, 8'h40}, {56'h0, 8'h44}, 0, 1, 1);
     plan_weight(8, 0, single_block(8'h40, 0));

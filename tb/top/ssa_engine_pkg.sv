@@ -156,6 +156,30 @@ package ssa_engine_pkg;
       end
     endfunction
 
+    // one value code a PE row, one activation code a row and pixel, offsets 2i + slot
+    function void stage_by_row(input int pairs, input logic [7:0] weight_codes[2],
+                               input logic [7:0] activation_codes[PIXELS][2]);
+      logic [127:0] weight_beat;
+      logic [255:0] activation_beat;
+      logic [11:0] offsets;
+      int slot, pixel;
+      for (int beat = 0; beat < 4 * 8 * pairs; beat++) begin
+        slot = (beat / 4) % 8;
+        for (int index = 0; index < 4; index++) offsets[3*index +: 3] = 3'(2 * index + slot);
+        weight_beat[43:0] = make_block({4{weight_codes[slot / COLUMNS]}}, offsets);
+        weight_beat[87:44] = weight_beat[43:0];
+        weight_beat[127:88] = '0;
+        stage_weights.push_back(weight_beat);
+      end
+      for (int beat = 0; beat < 4 * pairs; beat++) begin
+        for (int half = 0; half < 2; half++) begin
+          pixel = (2 * beat + half) % 8;
+          activation_beat[128*half +: 128] = {{8{activation_codes[pixel][1]}}, {8{activation_codes[pixel][0]}}};
+        end
+        stage_activations.push_back(activation_beat);
+      end
+    endfunction
+
     // model
 
     function void run_pass(input int pairs, input int tile, input int phase, input bit clear);

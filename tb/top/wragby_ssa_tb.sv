@@ -1036,9 +1036,40 @@ module wragby_ssa_tb;
                      next_last, running_last));
   endtask
 
+  // Staging holds eight output tiles. With no result taken the ninth waits in one
+  // activation buffer and the tenth fills the other, so exactly ten tiles are taken.
+  task automatic fill_staging();
+    int start, stalls, moved, taken_before, taken_beats;
+    $display("%s: result_ready low, 16 output tiles of K = 16 offered", test_name);
+    result_ready_percent = 0;
+    activation_gap_percent = 0;
+    taken_before = activation_beats_taken;
+    model.stage_random(1, 0, 16, 20, 0);
+    model.commit(1, 0, 1, 1, 16);
+    issue_next();
+    start = cycle;
+    stalls = 0;
+    moved = activation_beats_taken;
+    while (stalls < 300 && cycle - start < 20000) begin
+      clk_cycles(1);
+      stalls = activation_beats_taken == moved ? stalls + 1 : 0;
+      moved = activation_beats_taken;
+    end
+    taken_beats = activation_beats_taken - taken_before;
+    $display("%s: %0d activation beats (%0d tiles) taken before the engine stopped", test_name, taken_beats,
+             taken_beats / 4);
+    check_count++;
+    if (taken_beats / 4 != 10)
+      fail($sformatf("with no result taken, %0d activation beats were taken, expected the 10 tiles of 8 output tiles in staging and 2 in the buffers",
+                     taken_beats));
+    result_ready_percent = 100;
+    hclk_drive_point();
+    run_layers(10000);
+  endtask
+
   // gaps on all three streams
   task automatic test_backpressure();
-    int first_tile, expected_first, interval, loss, stalls, start, finish, ideal, taken_before, moved, taken_tiles;
+    int first_tile, expected_first, interval, loss, stalls, start, finish, ideal;
     $display("backpressure: activation gaps with result_ready high, each tile against its start rule");
     activation_hold = 1;
     first_tile = model.tile_activation_end.size();
@@ -1070,30 +1101,7 @@ module wragby_ssa_tb;
     $display("backpressure: 40%% activation gaps cost %0d cycles over 5 tile intervals", loss);
 
     // results held back until the staging is full
-    $display("backpressure: result_ready low, 16 output tiles of K = 16 offered");
-    result_ready_percent = 0;
-    activation_gap_percent = 0;
-    taken_before = activation_beats_taken;
-    model.stage_random(1, 0, 16, 20, 0);
-    model.commit(1, 0, 1, 1, 16);
-    issue_next();
-    start = cycle;
-    stalls = 0;
-    moved = activation_beats_taken;
-    while (stalls < 300 && cycle - start < 20000) begin
-      clk_cycles(1);
-      stalls = activation_beats_taken == moved ? stalls + 1 : 0;
-      moved = activation_beats_taken;
-    end
-    taken_tiles = (activation_beats_taken - taken_before) / 4;
-    $display("backpressure: %0d activation tiles taken before the engine stopped", taken_tiles);
-    check_count++;
-    if (taken_tiles < 8 || taken_tiles > 10)
-      fail($sformatf("with no result taken, %0d activation tiles were taken; staging holds 8 output tiles and the buffers 2 more",
-                     taken_tiles));
-    result_ready_percent = 100;
-    hclk_drive_point();
-    run_layers(10000);
+    fill_staging();
 
     // everything random
     $display("backpressure: random gaps on weights and activations, random result_ready");
@@ -1161,10 +1169,18 @@ module wragby_ssa_tb;
     run_layers(60000);
   endtask
 
+  task automatic expect_nan_beat(input int index, input string what);
+    check_count++;
+    if (model.expected_beats[index] !== {4{FP32_NAN}})
+      fail($sformatf("bench: model gives %h for beat %0d of a layer with %s", model.expected_beats[index], index, what));
+  endtask
+
   // NaN codes and E4M3 extremes
   task automatic test_nan();
     logic [7:0] weight_codes[TILE_COUNT][COLUMNS];
     logic [7:0] activation_codes[PIXELS];
+    logic [7:0] row_weights[2];
+    logic [7:0] row_activations[PIXELS][2];
     logic [127:0] beat;
     int first;
 
@@ -1212,6 +1228,28 @@ module wragby_ssa_tb;
     first = model.expected_beats.size();
     model.commit(1, 0, 1, 1, 1);
     expect_equal("model, NaN gone after clear", model.expected_beats[first + 24][31:0], 32'h4100_0000);
+
+    // NaN in one PE row alone, in every PE of every tile
+    $display("nan: NaN through row 0 or row 1 alone, from activations and from weights");
+    row_weights = '{8'h38, 8'h38};
+    for (int pixel = 0; pixel < PIXELS; pixel++) row_activations[pixel] = '{8'h38, 8'(8'h40 + pixel)};
+    row_activations[0] = '{8'h40, 8'h7F};
+    row_activations[1] = '{8'hFF, 8'h40};
+    row_activations[2] = '{8'h38, 8'hFF};
+    row_activations[3] = '{8'h7F, 8'h38};
+    model.stage_by_row(1, row_weights, row_activations);
+    first = model.expected_beats.size();
+    model.commit(1, 0, 1, 1, 1);
+    for (int beat = 0; beat < 4 * 2 * COLUMNS; beat++) expect_nan_beat(first + beat, "NaN activations in one row");
+    expect_equal("model, pixel 4 without NaN", model.expected_beats[first + 8 * COLUMNS][31:0], 32'h4180_0000);
+    for (int row = 0; row < 2; row++) begin
+      for (int pixel = 0; pixel < PIXELS; pixel++) row_activations[pixel] = '{8'h38, 8'h40};
+      row_weights = row ? '{8'h38, 8'h7F} : '{8'hFF, 8'h38};
+      model.stage_by_row(1, row_weights, row_activations);
+      first = model.expected_beats.size();
+      model.commit(1, 0, 1, 1, 1);
+      for (int beat = 0; beat < TILE_BEATS; beat++) expect_nan_beat(first + beat, $sformatf("NaN weights in row %0d", row));
+    end
 
     // random extremes, NaN bytes that no offset selects, 0 x NaN
     for (int layer = 0; layer < 4; layer++) begin
@@ -1314,6 +1352,9 @@ module wragby_ssa_tb;
     reset_entry_cycles = 3;
     hclk_drive_point();
     wait_out_of_reset();
+
+    // staging room right after the reset
+    fill_staging();
     model.stage_random(4, 1, 2, 20, 0);
     model.commit(4, 1, 1, 1, 2);
     run_layers(4000);
