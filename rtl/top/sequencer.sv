@@ -145,17 +145,16 @@ module sequencer #(
   assign wq_set      = wp_ptr[0];
   assign wq_last     = q_wlast[wp_ptr[0]];
 
-  // Activation port: the layer af_ptr takes its tiles in turn
-  logic af_last_tile;
+  // Activation port: the layer af_ptr takes its tiles in turn. The port counts
+  // the tiles it opens, so the count does not wait on the stream's valid. A
+  // layer waits for tiles from the second cycle after it is queued (wr_ptr_q),
+  // so the last-tile compare may be registered: a tile opens at least eight
+  // cycles after the one before it.
+  logic       af_last_tile;
+  logic [1:0] wr_ptr_q;
 
   assign af_avail     = (af_ptr != wr_ptr_q);
   assign af_pairs     = q_pairs[af_ptr[0]];
-
-  // The port counts the tiles it opens, so the count does not wait on the
-  // stream's valid. A layer waits for tiles from the second cycle after it is
-  // queued (wr_ptr_q), so the last-tile compare may be registered: a tile
-  // opens at least eight cycles after the one before it.
-  logic [1:0] wr_ptr_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
