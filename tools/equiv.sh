@@ -3,7 +3,8 @@
 # Usage: tools/equiv.sh TOP OUT NETLISTS STAGES THREADS FILES...
 # NETLISTS and STAGES may each name several, separated by spaces. With EQUIV_SCAN=1 the scan outputs are
 # taken off both sides and scan_en is held at 0, for a netlist with stitched chains. EQUIV_CLOCKS names
-# the clocks (default clk).
+# the clocks (default clk), EQUIV_MACRO_LIBS the macros' Liberty and EQUIV_BLACKBOX the modules that both
+# sides keep as boxes.
 set -euo pipefail
 top=$1 out=$2 netlists=$3 stages=$4 threads=$5
 shift 5
@@ -43,6 +44,30 @@ PY
     echo "equivalence: scan_out taken off, scan_en held at 0"
 fi
 
+# tie block pins back as the RTL ties them
+# EQUIV_TIE lists MODULE.PIN=VALUE. The chains pass through the hardened blocks' scan inputs, which the RTL
+# ties off; with scan_en held at 0 the blocks never read them, which each block's own proof covers.
+for tie in ${EQUIV_TIE:-}; do
+    python3 - "$work/in/net.v" "$tie" <<'PY'
+import re, sys
+path, tie = sys.argv[1], sys.argv[2]
+target, value = tie.split("=")
+module, pin = target.split(".")
+text = open(path).read()
+count = 0
+def retie(match):
+    global count
+    body, found = re.subn(r"\." + pin + r"\((\{[^}]*\}|[^()]*)\)", f".{pin}({value})", match.group(0))
+    count += found
+    return body
+text = re.sub(r"^\s*" + module + r"\s+\S+\s*\(.*?\);", retie, text, flags=re.MULTILINE | re.DOTALL)
+if not count:
+    sys.exit(f"equivalence: no {module} instance with pin {pin}")
+open(path, "w").write(text)
+print(f"equivalence: {pin} of {count} {module} instances tied to {value}")
+PY
+done
+
 hints=""
 for folder in $stages; do
     name=stages_$(basename "$(dirname "$folder")")
@@ -55,7 +80,8 @@ libs=$(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF,SIMPLE,AO,OA}_{LVT,RV
 lib_args=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 macro_args=$(for lib in ${EQUIV_MACRO_LIBS:-}; do printf -- '--lib %s ' "$lib"; done)
 echo "equivalence: reference of $top"
-( cd "$root" && gatesyn ref --top "$top" $lib_args $macro_args "${remove[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" )
+box_args=$(for module in ${EQUIV_BLACKBOX:-}; do printf -- '--blackbox %s ' "$module"; done)
+( cd "$root" && gatesyn ref --top "$top" $lib_args $macro_args $box_args "${remove[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" )
 
 # job
 {
