@@ -5,7 +5,7 @@ SHELL := bash
 .PHONY: FORCE all ci signoff clean \
 	tile-synth tile-floorplan tile-place tile-clock tile-groute tile-route tile-eco tile-final tile-gds tile-abstract tile-picture tile-sim tile-equiv \
 	top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-gds top-picture top-sim \
-	ci-function ci-early ci-floorplan ci-route top-equiv
+	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff
 
 include tools/tools.mk
 include tools/checks.mk
@@ -252,11 +252,13 @@ $(top_dir)/final.gds: $(top_dir)/gds.hash
 top-gds: $(top_dir)/final.gds
 
 # top equivalence
-# The top's routed netlist is proved flat, with the final tile netlist in place of each tile, because the
-# chains pass through the tiles' scan pins, which the RTL ties off.
-top-equiv: $(top_dir)/route.def $(tile_dir)/final.def
-	EQUIV_SCAN=1 EQUIV_CLOCKS="clk hclk" EQUIV_MACRO_LIBS="$(filter-out %ssa_tile_ss.lib,$(top_macro_libs))" \
-		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/route.v $(tile_dir)/final.v,$(top_dir)/stages $(tile_dir)/stages,$(top_files))
+# The tiles are boxes on both sides, each proved by tile-equiv. The chains pass through the tiles' scan
+# inputs, which the RTL ties off, so a copy of the netlist ties them back; with scan_en held at 0 the tiles
+# never read them.
+top-equiv: $(top_dir)/route.def
+	EQUIV_SCAN=1 EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOX=ssa_tile EQUIV_TIE="ssa_tile.scan_in=2'b00" \
+		EQUIV_MACRO_LIBS="$(filter-out %ssa_tile_ss.lib,$(top_macro_libs))" \
+		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/route.v,$(top_dir)/stages,$(top_files))
 
 top-sim:
 	$(call simulate,designs/wragby_ssa.json,tb/top/wragby_ssa.f,$(top_dir)/sim)
@@ -270,8 +272,8 @@ top-picture: $(top_dir)/final.def
 signoff_out := build/signoff/ci
 
 ci-function:
-	signoff run signoff/ssa_tile.toml --only lock,design,bench -j $(THREADS) --out $(signoff_out)/ssa_tile.function
-	signoff run signoff/wragby_ssa.toml --only lock,design,bench -j $(THREADS) --out $(signoff_out)/wragby_ssa.function
+	signoff run signoff/ssa_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(signoff_out)/ssa_tile.function
+	signoff run signoff/wragby_ssa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(signoff_out)/wragby_ssa.function
 
 ci-early: $(tile_dir)/place.def $(top_dir)/place.def
 	signoff run signoff/ssa_tile.toml --early $(tile_dir)/place.def -j $(THREADS) --out $(signoff_out)/ssa_tile.early
@@ -289,7 +291,11 @@ ci-route: $(tile_dir)/final.def $(top_dir)/route.def
 	python3 flow/lib/check_stage.py wragby_ssa $(top_dir)/reports/route.txt
 
 ci: check-tools
-	$(MAKE) ci-function
+	$(MAKE) -j2 ci-function ci-layout
+
+# layout gates
+# They run beside the function checks, each on its own threads.
+ci-layout:
 	$(MAKE) tile-abstract top-route
 	$(MAKE) ci-route
 	$(MAKE) tile-equiv top-equiv
@@ -302,6 +308,27 @@ signoff:
 	signoff run signoff/ssa_tile.toml -j $(THREADS) --out build/signoff/ssa_tile
 	$(MAKE) top-gds
 	signoff run signoff/wragby_ssa.toml -j $(THREADS) --out build/signoff/wragby_ssa
+	$(MAKE) checks
+
+# hand-off views
+# The top's abstract and timing views are written like the tile's, one corner a session. The parasitics
+# are those that the sign-off run extracted, so make signoff comes first.
+handoff_dir := build/handoff
+handoff: tile-gds tile-abstract top-gds
+	@echo "views: wragby_ssa"
+	@mkdir -p $(top_dir)/views
+	$(call pnr_stage,wragby_ssa,$(top_dir),abstract,flow/lib/abstract.tcl)
+	for corner in SS TT FF; do \
+		FLOW_CORNER=$$corner $(call pnr_stage,wragby_ssa,$(top_dir),abstract_$$corner,flow/lib/timing_view.tcl); \
+	done
+	@for level in ssa_tile wragby_ssa; do \
+		out=$(handoff_dir)/$$level; mkdir -p $$out; \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/views/$$level.lef build/$$level/views/$$level*.lib $$out/ || exit 1; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/ || exit 1; \
+		ls build/signoff/$$level/parasitics/*.spef > /dev/null 2>&1 || { echo "handoff: no parasitics of $$level, run make signoff first"; exit 1; }; \
+		cp build/signoff/$$level/parasitics/*.spef $$out/ || exit 1; \
+		echo "handoff: $$level in $$out"; \
+	done
 
 clean:
 	rm -rf build/*

@@ -69,13 +69,18 @@ dict for {clock chains} $scan_domains {
     set domain_rows [expr {min($rows, [llength $chains])}]
     set per_row [expr {[llength $chains] / $domain_rows}]
     set flops [lsort -integer -index 2 $flops]
-    set row_size [expr {int(ceil([llength $flops] / double($domain_rows)))}]
     set strips {}
+    set chain_count [expr {$domain_rows * $per_row}]
+    set row_start 0
     for {set row 0} {$row < $domain_rows} {incr row} {
-        set in_row [lsort -integer -index 1 [lrange $flops [expr {$row * $row_size}] [expr {($row + 1) * $row_size - 1}]]]
-        set strip_size [expr {int(ceil([llength $in_row] / double($per_row)))}]
+        # cut the rows and strips at whole shares of the count, so that no two chains differ by more than one
+        set row_end [expr {($row + 1) * $per_row * [llength $flops] / $chain_count}]
+        set in_row [lsort -integer -index 1 [lrange $flops $row_start [expr {$row_end - 1}]]]
+        set row_start $row_end
         for {set column 0} {$column < $per_row} {incr column} {
-            lappend strips [lrange $in_row [expr {$column * $strip_size}] [expr {($column + 1) * $strip_size - 1}]]
+            set first [expr {$column * [llength $in_row] / $per_row}]
+            set last [expr {($column + 1) * [llength $in_row] / $per_row - 1}]
+            lappend strips [lrange $in_row $first $last]
         }
     }
 
@@ -91,6 +96,16 @@ dict for {clock chains} $scan_domains {
                 lappend order {*}[lsort -integer {*}[expr {$turn ? "-decreasing" : ""}] -index 1 $row_flops]
                 set turn [expr {!$turn}]
             }
+        }
+
+        # end no chain on a synchronizer's first stage
+        # That stage must feed its second stage alone, and at the chain's end it would feed the scan output
+        # too. The last flop that is no such stage is moved to the end.
+        for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+            if {![string match *meta* [[lindex $order $last 0] getName]]} break
+        }
+        if {$last < [llength $order] - 1} {
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         }
 
         # link the scan input and each flop to the next

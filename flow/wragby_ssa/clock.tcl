@@ -6,6 +6,18 @@ set previous place
 set flow_corners {SS FF}
 source flow/lib/open.tcl
 
+# keep the port buffers
+# Setup repair once rebuilt the logic behind ahb_hsize and dropped its port buffers, which sign-off asks
+# for, so every buffer on a port net is kept from here on.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 # take the SRAMs off the tree
 # The tree builder puts SRAMs and tiles on one macro tree and clocks the SRAMs well ahead of their flops, so
 # the SRAM clock pins are cut here and hung on the register tree once it stands.
@@ -23,11 +35,14 @@ set_wire_rc -clock -layer M5
 
 # build the trees
 # The tiles' clock pins are balanced against the top's flops by the insertion delay in the tile views.
+# Register clock pins are held to 55 ps of slew at SS, and each leaf cluster to 20 sinks within 30 um.
+# Sign-off allows 60 ps at TT, and leaves of 28 flops spread over 95 um of the band reached 109 ps there.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 60
+    -max_skew 60 -max_slew 55 -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # hang each SRAM on the nearest leaf of the clk register tree
-# A leaf is a tree net that clocks flip-flops of the top and traces back to the clk port.
+# A leaf is a tree net that clocks flip-flops of the top and reaches the clk port through buffers alone.
+# A leaf behind a clock gate would gate the SRAM's clock, which the equivalence check caught once.
 proc clock_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -35,7 +50,8 @@ proc clock_port {net} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        set through [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set through [$inst findITerm A]
         if {$through eq "NULL" || [$through getNet] eq "NULL"} { return "" }
         set net [$through getNet]
     }

@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 
 # repair the last misses on extracted wires
 # Each round repairs setup at SS and hold at FF, routes the changed nets again and extracts; a round that
-# loses slack is taken back. Hold keeps half the placement margin, for flat timing at the top.
-repair_routed_timing -rounds 3 -setup_margin 2 -hold_margin [expr {$hold_margin / 2}] \
+# loses slack is taken back. Setup keeps 12 ps in hand, because sign-off read the stream inputs 9 ps worse
+# than this stage did (run 010). Hold keeps half the placement margin.
+repair_routed_timing -rounds 3 -setup_margin 12 -hold_margin [expr {$hold_margin / 2}] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 source flow/lib/save.tcl

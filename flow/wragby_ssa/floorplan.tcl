@@ -204,14 +204,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # build rails, straps and mesh
 # M5 and M6 straps feed the rows of the band and join the tiles' M5 pins from M6. M7 to M9 carry the mesh,
 # with M8 and M9 as the supply pins. The cut pitches keep the stacked vias apart as the kit's rules ask.
+# M5 and M6 stand a quarter and M7 half a mesh pitch apart: with twice those pitches the band still read
+# 4.2% (VDD) and 3.8% (VSS), spread over every layer from M5 to M8 rather than at one (run 010).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 2}] -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$mesh_pitch / 2}] -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $mesh_pitch -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $mesh_pitch}] -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $mesh_pitch}] -offset 5.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$mesh_pitch / 4}] -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$mesh_pitch / 4}] -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {$mesh_pitch / 2}] -offset 3.0
+
+# interleave the top straps
+# VDD and VSS alternate at even steps, M8 every half mesh pitch and M9 every mesh pitch, so that each M9
+# strap carries one column of bumps and no M7 strap runs more than half a mesh pitch to an M8 feed. With
+# each net's M8 straps a whole mesh pitch apart, the band read 5.7% (VDD) and 7.4% (VSS) of static drop.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$mesh_pitch - 1.6}] -pitch [expr {2 * $mesh_pitch}] -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

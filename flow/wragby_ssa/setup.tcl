@@ -39,10 +39,11 @@ set south_west {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_
 set south_east {hclk hresetn rst_n scan_en test_mode scan_in[*] scan_out[*]}
 
 # power grid
-# Supply bumps stand 43.2 um apart over the M9 straps, VDD and VSS in a checkerboard (signoff/wragby_ssa.toml,
-# [power] sources). The mesh is laid at half the bump pitch, so that every bump lands on a strap of its net.
-set bump_pitch 43.2
-set mesh_pitch [expr {$bump_pitch / 2}]
+# Supply bumps stand on a 21.6 um grid over the M9 straps, each column of bumps on one net, VDD and VSS in
+# turn (signoff/wragby_ssa.toml, [power] sources). M9 straps alternate at the bump pitch, so every bump lands
+# on a strap of its net.
+set bump_pitch 21.6
+set mesh_pitch $bump_pitch
 
 # scan
 # Chains 0 to 7 run on clk, each through the top's own flops near tile k and then tile k's two chains.
