@@ -486,6 +486,42 @@ module wragby_ssa_tb;
     ahb_transfer(1, ADDRESS_COMMAND, bus_word(), 3'd2, HTRANS_NONSEQ, unused, error, waits);
   endtask
 
+  // two reads with the second address phase in the first one's data phase
+  task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second, output logic [31:0] first_data,
+                               output logic [31:0] second_data, output int waits);
+    ahb_hsel = 1'b1;
+    ahb_haddr = first;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    do @(negedge hclk); while (ahb_hready !== 1'b1);
+    hclk_drive_point();
+
+    ahb_haddr = second;
+    ahb_in_data_phase = 1;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      if (ahb_hready !== 1'b1) waits++;
+    end while (ahb_hready !== 1'b1 && waits < 20);
+    first_data = ahb_hrdata;
+    check_count++;
+    if (ahb_hresp !== 1'b0) fail($sformatf("read of %h answered ERROR", first));
+    hclk_drive_point();
+
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    do begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1) waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < 40);
+    second_data = ahb_hrdata;
+    check_count++;
+    if (ahb_hresp !== 1'b0) fail($sformatf("read of %h answered ERROR", second));
+    hclk_drive_point();
+    ahb_in_data_phase = 0;
+  endtask
+
   // ------------------------------------------------------------------
   // layer commands
 
@@ -525,7 +561,7 @@ module wragby_ssa_tb;
     void'(model.pending_layer_tiles.pop_front());
   endtask
 
-  // issue every pending command, wait for DONE and for the expected beats
+  // send every pending command, wait for DONE and for the expected beats
   task automatic run_layers(input int limit_cycles);
     int start;
     bit in_reset, busy;
@@ -619,6 +655,53 @@ module wragby_ssa_tb;
     fabric_checks = 1;
     wait_out_of_reset();
   endtask
+
+  // ------------------------------------------------------------------
+  // handshake outputs around an asynchronous rst_n
+
+  bit edge_watch = 0;
+  bit reset_watch = 0;
+  realtime last_clk_rise = 0.0;
+  int edges_after_fall = 0;
+  int edges_after_rise = 0;
+  real watch_points[6] = '{0.01, 0.15, 0.35, 0.55, 0.75, 0.98};
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+    if (reset_watch) begin
+      if (rst_n !== 1'b1) edges_after_fall++;
+      else if (edges_after_fall > 0) edges_after_rise++;
+    end
+  end
+
+  // any change away from a rising edge of clk
+  always @(activation_ready or weight_ready or result_valid)
+    if (edge_watch && $realtime != last_clk_rise)
+      fail($sformatf("cycle %0d: handshake outputs changed %0.3f ns after the clk edge: activation_ready %b weight_ready %b result_valid %b",
+                     cycle, $realtime - last_clk_rise, activation_ready, weight_ready, result_valid));
+
+  // The outputs are sampled just after each edge and at five points up to
+  // 14 ps before the next. From the third edge after rst_n falls until the third
+  // after it rises, the domain is in reset and all three must be low.
+  always @(posedge clk) begin
+    logic [2:0] at_edge, now;
+    bit held_low;
+    if (edge_watch) begin
+      for (int point = 0; point < 6; point++) begin
+        #(clk_period * (watch_points[point] - (point == 0 ? 0.0 : watch_points[point - 1])));
+        now = {activation_ready, weight_ready, result_valid};
+        held_low = reset_watch && edges_after_fall >= 3 && edges_after_rise < 3;
+        if (point == 0) at_edge = now;
+        check_count++;
+        if (now !== at_edge)
+          fail($sformatf("cycle %0d: handshake outputs %b at %0.0f%% of the cycle, %b just after the edge", cycle, now,
+                         100.0 * watch_points[point], at_edge));
+        if (held_low && now !== 3'b000)
+          fail($sformatf("cycle %0d: edge %0d after rst_n fell, edge %0d after it rose: activation_ready, weight_ready, result_valid %b, expected 000",
+                         cycle, edges_after_fall, edges_after_rise, now));
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // timing records
@@ -1264,6 +1347,111 @@ module wragby_ssa_tb;
     run_layers(20000);
   endtask
 
+  // assert rst_n now and clear the bench's view of the compute domain
+  task automatic compute_reset_begin();
+    reset_first_low = -1;
+    reset_first_high = -1;
+    rst_n = 1'b0;
+    flush_request = 1;
+    compute_reset_cleanup();
+  endtask
+
+  task automatic compute_reset_release();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // a staged layer is offered and nothing may take its beats
+  task automatic expect_no_layer(input string what);
+    model.stage_random(2, 0, 1, 20, 0);
+    model.commit(2, 0, 1, 1, 1);
+    clk_cycles(60);
+    check_count++;
+    if (weight_beats_taken != 0 || activation_beats_taken != 0 || result_beats_taken != 0)
+      fail($sformatf("%s: %0d weight, %0d activation and %0d result beats moved with no layer queued", what,
+                     weight_beats_taken, activation_beats_taken, result_beats_taken));
+    hclk_drive_point();
+  endtask
+
+  // stream outputs with rst_n falling between clk edges in mid-traffic
+  task automatic stream_outputs_at_reset(input real offset);
+    int limit;
+    $display("reset_compute: rst_n falls %0.3f ns after a clk edge with all three streams moving", offset);
+    model.stage_random(8, 0, 4, 20, 0);
+    model.commit(8, 0, 1, 1, 4);
+    issue_next();
+    model.stage_random(32, 0, 1, 20, 0);
+    model.commit(32, 0, 1, 1, 1);
+    issue_next();
+    limit = cycle + 4000;
+    while (!(result_beats_taken >= 10 && weight_valid && activation_valid && result_ready) && cycle < limit) clk_cycles(1);
+    check_count++;
+    if (cycle >= limit) fail("reset_compute: the streams never moved together");
+
+    @(posedge clk);
+    #(offset);
+    edges_after_fall = 0;
+    edges_after_rise = 0;
+    reset_watch = 1;
+    $display("reset_compute: rst_n falls in cycle %0d with activation_valid %b weight_valid %b result_ready %b", cycle,
+             activation_valid, weight_valid, result_ready);
+    compute_reset_begin();
+    clk_cycles(3);
+    compute_reset_release();
+    clk_cycles(6);
+    reset_watch = 0;
+    hclk_drive_point();
+    wait_out_of_reset();
+    expect_no_layer("reset_compute: after the reset in mid-traffic");
+    run_layers(4000);
+  endtask
+
+  // A command whose first data-phase edge is the k-th hclk edge after rst_n
+  // falls. OKAY is allowed only for a layer that the reset then discards, so
+  // in_reset must be seen and nothing may run after the release.
+  task automatic command_after_reset(input int edge_index);
+    bit error, in_reset, busy;
+    int waits, queued, polls;
+    string outcome;
+    ahb_write(ADDRESS_LAYER, layer_word(2, 0, 1, 1));
+    ahb_write(ADDRESS_TILES, 1);
+    fork
+      begin
+        hclk_idle(edge_index - 1);
+        ahb_command(error, waits);
+      end
+      begin
+        @(posedge hclk);
+        #0.4;
+        compute_reset_begin();
+      end
+    join
+    outcome = error ? "ERROR" : "OKAY";
+    $display("reset_compute: command with its first data-phase edge %0d hclk edges after rst_n fell: %s after %0d wait states",
+             edge_index, outcome, waits);
+    check_count++;
+    if (waits > 12) fail($sformatf("reset_compute: command %0d edges after rst_n fell answered after %0d wait states",
+                                   edge_index, waits));
+    polls = 0;
+    do begin
+      read_status(in_reset, busy, queued);
+      polls++;
+    end while (!in_reset && polls < 20);
+    check_count++;
+    if (!in_reset)
+      fail($sformatf("reset_compute: command %0d edges after rst_n fell answered %s, and in_reset never seen", edge_index,
+                     outcome));
+    while (cycle < reset_first_low + 6) clk_cycles(1);
+    compute_reset_release();
+    hclk_drive_point();
+    wait_out_of_reset();
+    expect_no_layer($sformatf("reset_compute: after the command %0d edges after rst_n fell", edge_index));
+    run_layers(4000);
+  endtask
+
+  real reset_offsets[4] = '{0.05, 0.2, 0.4, 0.65};
+
   // rst_n alone while a layer runs and a command is in flight
   task automatic test_reset_compute();
     bit error, in_reset, busy, refused;
@@ -1358,7 +1546,162 @@ module wragby_ssa_tb;
     model.stage_random(4, 1, 2, 20, 0);
     model.commit(4, 1, 1, 1, 2);
     run_layers(4000);
+
+    // handshake outputs change only at clk edges
+    edge_watch = 1;
+    foreach (reset_offsets[index]) stream_outputs_at_reset(reset_offsets[index]);
+    edge_watch = 0;
+
+    // commands just after rst_n falls
+    for (int edge_index = 1; edge_index <= 5; edge_index++) command_after_reset(edge_index);
   endtask
+
+  // hresetn pulse of three hclk cycles, released at a drive point
+  task automatic fabric_reset_pulse();
+    hresetn = 1'b0;
+    fabric_checks = 0;
+    hclk_idle(3);
+    hresetn = 1'b1;
+  endtask
+
+  // hresetn falls offset ns after the edge that takes a command into the crossing
+  task automatic fabric_reset_at_command(input real offset, input int pairs, input bit dense, input int tiles);
+    bit error, in_reset, busy;
+    int waits, queued, polls, done_before, weights_before, activations_before, results_before;
+    logic [31:0] value;
+    string outcome;
+    model.stage_random(pairs, dense, tiles, 20, 0);
+    model.commit(pairs, dense, 1, 1, tiles);
+    ahb_write(ADDRESS_LAYER, model.pending_layer_word[0]);
+    ahb_write(ADDRESS_TILES, model.pending_layer_tiles[0]);
+    done_before = done_count;
+    weights_before = weight_beats_taken;
+    activations_before = activation_beats_taken;
+    results_before = result_beats_taken;
+    commands_issued++;
+    void'(model.pending_layer_word.pop_front());
+    void'(model.pending_layer_tiles.pop_front());
+
+    fork
+      ahb_command(error, waits);
+      begin
+        wait (ahb_in_data_phase && ahb_data_address == ADDRESS_COMMAND);
+        @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        fabric_checks = 0;
+      end
+    join
+    outcome = ahb_aborted ? "cut by hresetn" : (error ? "ERROR" : "OKAY");
+    if (hresetn !== 1'b1) hclk_idle(3);
+    hresetn = 1'b1;
+    ahb_read(ADDRESS_LAYER, value);
+    fabric_checks = 1;
+    expect_equal("LAYER after hresetn", value, 0);
+
+    // Wait out the answer and the status lag, then until the engine is idle.
+    // STATUS is read before DONE, so an idle STATUS comes with a DONE at least as new.
+    // A layer with other fields than written takes other beats and stalls or leaves some.
+    hclk_idle(32);
+    polls = 0;
+    do begin
+      hclk_idle(8);
+      read_status(in_reset, busy, queued);
+      read_done();
+      polls++;
+    end while ((busy || model.expected_beats.size() > 0 && done_count > done_before) && polls < 400);
+    check_count++;
+    if (busy) begin
+      fail($sformatf("reset_fabric: hresetn %0.2f ns after the command edge: engine still busy, DONE %0d, %0d weight and %0d activation beats taken of %0d and %0d",
+                     offset, done_count, weight_beats_taken - weights_before, activation_beats_taken - activations_before,
+                     4 * 8 * pairs * (dense ? 2 : 1), tiles * 4 * pairs));
+    end else if (done_count == done_before + 1) begin
+      $display("reset_fabric: hresetn %0.2f ns after the command edge (%s): layer of K = %0d%s, %0d tiles queued and run",
+               offset, outcome, 16 * pairs, dense ? " dense" : "", tiles);
+      if (model.expected_beats.size() != 0 || model.weight_queue.size() != 0 || model.activation_queue.size() != 0)
+        fail($sformatf("reset_fabric: hresetn %0.2f ns after the command edge: layer ran with %0d weight, %0d activation and %0d result beats left",
+                       offset, model.weight_queue.size(), model.activation_queue.size(), model.expected_beats.size()));
+    end else begin
+      $display("reset_fabric: hresetn %0.2f ns after the command edge (%s): not queued", offset, outcome);
+      if (done_count != done_before || queued != 0 || weight_beats_taken != weights_before ||
+          activation_beats_taken != activations_before || result_beats_taken != results_before)
+        fail($sformatf("reset_fabric: hresetn %0.2f ns after the command edge: DONE %0d (was %0d), queued %0d, %0d weight, %0d activation and %0d result beats moved",
+                       offset, done_count, done_before, queued, weight_beats_taken - weights_before,
+                       activation_beats_taken - activations_before, result_beats_taken - results_before));
+      if (!ahb_aborted && !error) fail("reset_fabric: command answered OKAY and never run");
+      commands_issued--;
+      flush_request = 1;
+      model.clear_plan();
+      clk_cycles(2);
+    end
+  endtask
+
+  // An odd number of layers has run, so toggle-style state would sit at 1.
+  // One reset rises and the other falls skew ns later, and nothing may run.
+  task automatic overlapping_resets(input real skew, input bit compute_first);
+    string order;
+    order = compute_first ? "rst_n rises, hresetn falls" : "hresetn rises, rst_n falls";
+    $display("reset_fabric: overlapping resets, %s %0.1f ns later", order, skew);
+    model.stage_random(1, 0, 1, 20, 0);
+    model.commit(1, 0, 1, 1, 1);
+    run_layers(4000);
+
+    if (compute_first) begin
+      compute_reset_begin();
+      compute_reset_release();
+      #(skew);
+      fabric_reset_pulse();
+    end else begin
+      hclk_drive_point();
+      fabric_reset_pulse();
+      #(skew);
+      compute_reset_begin();
+      compute_reset_release();
+    end
+    hclk_drive_point();
+    wait_out_of_reset();
+    fabric_checks = 1;
+    expect_no_layer($sformatf("reset_fabric: %s %0.1f ns later", order, skew));
+    run_layers(4000);
+  endtask
+
+  // the first reads after hresetn show the running layer
+  task automatic status_after_fabric_reset();
+    logic [31:0] status, done;
+    bit in_reset, busy;
+    int queued, waits, done_before, polls;
+    $display("reset_fabric: STATUS and DONE read back to back in the first cycle after hresetn");
+    model.stage_random(16, 0, 6, 20, 0);
+    model.commit(16, 0, 1, 1, 6);
+    issue_next();
+    while (result_beats_taken < 10) clk_cycles(1);
+    hclk_drive_point();
+    read_done();
+    done_before = done_count;
+    read_status(in_reset, busy, queued);
+    check_count++;
+    if (in_reset || !busy || queued != 1)
+      fail($sformatf("reset_fabric: STATUS before hresetn: in_reset %b busy %b queued %0d, expected 0 1 1", in_reset, busy, queued));
+
+    hclk_drive_point();
+    fabric_reset_pulse();
+    ahb_read_pair(ADDRESS_STATUS, ADDRESS_DONE, status, done, waits);
+    fabric_checks = 1;
+    expect_equal("first STATUS after hresetn (in_reset, busy, queued)", status[3:0], 4'b0110);
+    expect_equal("DONE read right behind it", done[15:0], 16'(done_before));
+    expect_equal("wait states of the two reads after hresetn", waits, 0);
+
+    polls = 0;
+    while (done_count == done_before && polls < 400) begin
+      hclk_idle(8);
+      read_done();
+      polls++;
+    end
+    run_layers(4000);
+    expect_equal("DONE after the layer", done_count, done_before + 1);
+  endtask
+
+  real overlap_skews[4] = '{0.3, 1.0, 2.0, 3.0};
 
   // hresetn alone while a layer runs and a command is in flight
   task automatic test_reset_fabric();
@@ -1456,6 +1799,17 @@ module wragby_ssa_tb;
     expect_equal("LAYER written in the first cycle after hresetn", value & 32'h0000_073F, layer_word(5, 1, 0, 1));
     ahb_read(ADDRESS_STATUS, value);
     expect_equal("STATUS when idle", value[3:0], 0);
+
+    // status across a fabric reset
+    status_after_fabric_reset();
+
+    // hresetn across the command capture, a layer of other fields each time
+    for (int step = 0; step < 12; step++)
+      fabric_reset_at_command(0.1 + 0.2 * step, 1 + step % 3, step % 2, 1 + step % 2);
+
+    // both resets, each order
+    foreach (overlap_skews[index]) overlapping_resets(overlap_skews[index], 1);
+    foreach (overlap_skews[index]) overlapping_resets(overlap_skews[index], 0);
   endtask
 
   // ------------------------------------------------------------------
