@@ -99,7 +99,7 @@ Offset  Name          Access  Fields
 
 ``LAYER`` and ``TILES`` reset to zero with ``hresetn``.
 
-``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
+``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. A layer counts as done, and leaves ``queued``, in the cycle in which its last pass ends, so up to 22 cycles before the last result beat of its last output tile is offered. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
 
 Layer commands
 ~~~~~~~~~~~~~~

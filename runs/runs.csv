@@ -10,3 +10,15 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 005,226266e+tree,wragby_ssa,place,9.8,0.0,40.3,n/a,n/a,3890.1,26629
 005,226266e+tree,ssa_tile,place,39.5,0.0,-9.3,n/a,n/a,3818.3,22963
 006,226266e+tree,ssa_tile,clock,13.7,0.0,-53.2,n/a,n/a,3887.8,23310
+007,977708e+tree,ssa_tile,route (couplings dropped),58.2,0.0,-5.3,53 edges,0,4093.7,25901
+007,977708e+tree,ssa_tile,final,24.9,0.0,18.1,53 edges,0,4093.7,25901
+007,977708e+tree,ssa_tile,sign-off,30.7,0.0,15.7,n/a,0,4093.7,25901
+008,977708e+tree,wragby_ssa,groute (placed tile views; stopped),-8.4,n/a,-155.6,n/a,n/a,n/a,n/a
+008,977708e+tree,wragby_ssa,route (clk pin 0.064 um),5.9,0.0,13.1,1086 edges,2,4138.2,31312
+008,977708e+tree,wragby_ssa,final,10.2,0.0,15.6,1842 edges,0,4113.7,31308
+009,977708e+tree,ssa_tile,sign-off,38.7,0.0,16.1,n/a,0,4114.2,26077
+009,977708e+tree,wragby_ssa,sign-off (stopped in drc; slack passed),n/a,n/a,n/a,n/a,0,4113.7,31308
+010,977708e+tree,wragby_ssa,final,5.4,0.0,14.2,870 edges,0,3965.2,29839
+011,977708e+tree,wragby_ssa,final,1.4,0.0,8.8,1410 edges,0,4247.2,31756
+011,977708e+tree,ssa_tile,sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
+012,390d3cd,both,rtl freeze,n/a,n/a,n/a,n/a,n/a,n/a,n/a
