@@ -20,6 +20,26 @@ Figure                     ssa_tile            wragby_ssa
 =========================  ==================  ==================
 sign-off                   PASS (run 011)      open (run 011)
 setup and hold             met, all corners    met, all corners
-synthesized cells          21,785              see README
+synthesized cells          21,785              13,151
 die                        87.696 x 66.420 um  408.132 x 255.420 um
 =========================  ==================  ==================
+
+The project's own checks ran on the tile's signed-off layout and the top's layout of run 011
+(``make flat-timing layout-figures``; the scan shift and reset simulations passed before on the same
+netlists). Flat timing reads the tile netlist and parasitics in every tile instance.
+
+.. code-block:: text
+
+   flat-timing: clock latency at flops and skew (ps, func mode)
+       SS clk        latency   330.6 to   418.8, skew   88.1 (limit 120)
+       SS u_tile_0   latency   331.5 to   356.9, skew   25.5 (limit 60)
+   flat-timing: window read ports at SS, worst slack 49.8 ps over eight tiles (49.8 to 49.8)
+   flat-timing: setup WNS -3.9 ps in func at SS
+   flat-timing: FAIL
+   layout-figures: whole block, the top's own cells and 8 tiles: 240372 cells, SLVT share 10.73 %
+   layout-figures: PASS
+
+The setup miss is on ``result_data[48]``, from ``u_out.o_data[48]``. Flat, the output budget counts from
+the block's mean clock arrival, which the tile flops (331 to 361 ps) pull about 65 ps ahead of the top's
+result registers behind their clock gate (364 ps). The top's own run sees only its own registers and meets
+the budget. Hold is met at SS and FF, with +22.9 ps and +10.1 ps.

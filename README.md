@@ -12,19 +12,19 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +38.7 ps, hold +16.1 ps (FF) | met at SS, TT and FF (flow report: setup +1.4 ps, hold +8.8 ps at FF) | 009, 011 |
+| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +38.7 ps, hold +16.1 ps (FF) | met at SS, TT and FF by the top's own run (flow report: setup +1.4 ps, hold +8.8 ps at FF); on flat timing setup -3.9 ps at SS, open | 009, 011, 012 |
 | fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 011 |
-| insertion delay | at most 650 ps to any flip-flop, tiles included | 161 ps | FLAT_LATENCY | FLAT_RUN |
-| skew | 60 ps in a tile, 120 ps block-wide | 24.5 ps | FLAT_SKEW | FLAT_RUN |
+| insertion delay | at most 650 ps to any flip-flop, tiles included | 161 ps alone | 330.6 to 418.8 ps at SS on flat timing, tiles included | 012 |
+| skew | 60 ps in a tile, 120 ps block-wide | 24.5 ps alone | 88.1 ps block-wide and 25.5 ps in each tile at SS on flat timing | 012 |
 | throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | bench `test=workload`, `test=dense_rate` |
 | static IR drop | 0.5% in the tile, 2.5% in the top | 0.127% | 2.85% on VDD, open | 009, 011 |
-| SLVT share | at most 25% of cells | 11.4% | 6.1% | 011 |
+| SLVT share | at most 25% of cells | 11.4% | 6.1%, and 10.7% over the whole block | 012 |
 | tile utilization | 68% at the start of placement | 67.8% at the floorplan, 75.3% routed | | 009 |
 | floorplan | 1.6:1 rectangle, plain channels at most 12 um | 87.7 x 66.4 um | 408.1 x 255.4 um (1.598:1), channels 10.8 um | 011 |
 | router and DRC markers | none | 0 and 0 | 0 router markers, kit DRC not finished | 011 |
-| window read ports | worst slack at SS, reported | +35.0 ps | | 007 |
-| register files | share of tile cell area, reported | 34.2% (accumulator 27.6%, window 6.6%) | | layout figures |
-| cells | 39,000 a tile and 28,000 in the top (estimates) | 21,785 synthesized | about 10,000 synthesized in the top's own logic | 009 |
+| window read ports | worst slack at SS, reported | +35.0 ps alone | +49.8 ps at SS on flat timing | 007, 012 |
+| register files | share of tile cell area, reported | 34.1% (accumulator 27.5%, window 6.5%) | | 012 |
+| cells | 39,000 a tile and 28,000 in the top (estimates) | 21,785 synthesized | 13,151 synthesized in the top's own logic | 012 |
 
 ## Building
 
@@ -59,11 +59,12 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 Every item that does not pass stands in `signoff/pending` with its figure and cause.
 
 - Top clock pin slew (133.7 ps at TT against 60 ps) and port register skew (38.5 ps against 35.7 ps). The leaf buffers of the top's tree were sized for lighter loads than the routed wires give, and no later stage repairs clock slew.
+- Flat timing of both levels' routed layouts misses setup by 3.9 ps at SS on `result_data[48]`. The output budget counts from the block's mean clock arrival, which the tile flops pull about 65 ps earlier than the top's result registers behind their clock gate. The top's own run, which sees only its own registers, meets it.
 - Top static IR drop, 2.85% on VDD against the top's 2.5% share, on the band's north edge below the tile pins.
 - Top gate-level runs from seed 3 and from all ones stop on the PE product assertion, which fires before the tile's reset arrives. It changes no logic.
 - Top equivalence and RTL comparison (rows starting with 'tool:'): the scan stitch rewires the tiles' scan inputs, which the RTL ties to 0, and the sign-off configuration can name only ports as inserted. The project's own proof (`make top-equiv`) ties them back and passes.
 - Top kit DRC and the checks that follow it (levels, goals, record) have not finished on a whole run.
 - `make handoff` builds the top's abstract and timing views with the tile's scripts, and was not run this session.
-- The top's own logic and the tile are below their estimates (about 10,000 and 21,800 cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
-- Scan capture and fault coverage are not measured. The scan shift simulation, the four-state reset simulation and the layout figures pass (`make checks`).
+- The top's own logic and the tile are below their estimates (13,151 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
+- Scan capture and fault coverage are not measured. The scan shift simulation, the four-state reset simulation and the layout figures pass, and flat timing fails as above (`make checks`, run 012).
 
