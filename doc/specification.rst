@@ -141,7 +141,7 @@ Clocks, resets and crossings
 
 ``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served.
 
-A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request, the bank and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
+A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
 
 Status crosses from ``clk`` to ``hclk`` the same way, in a loop that repeats as long as both clocks run. Its ``hclk``-side copy is reset by the compute domain's reset as seen in ``hclk``, not by ``hresetn``, so the first read after a fabric reset returns the compute domain's state.
 
@@ -153,6 +153,8 @@ Floorplan
 The die is a rectangle at 1.6:1, wider than tall, so that the north edge carries the 518 stream pins. The eight tiles stand in two rows of four, with plain channels of at most 12 um between tiles in a row. A band runs east to west between the two tile rows and holds all 14 SRAMs and the top's logic. Weight bank c of both sets stands at tile column c. The activation buffers and the output staging stand in the middle. SRAM pins face logic channels, and SRAMs are placed R0 or MY.
 
 Tile pins are all on one edge. Tiles of the south row are placed R0 with that edge to the north, and tiles of the north row MX with it to the south, so every tile's pins face the band. The stream pins lie on the north edge above the middle of the band. The AHB-Lite pins, the clock, the resets and the scan ports lie on the south edge. The clock enters at the middle of the south edge and rises through the channel between the middle tiles of the south row to the band.
+
+The sizes follow from the synthesized tile and the macros. The tile's core holds its cells, the growth of every flip-flop into its scan twin and the taps at 68% utilization, with a height of 0.75 of its width so that two tile rows and the band fill a die of 1.6:1. That gives a tile of 87.7 x 66.4 um. The band must hold two staging macros stacked (2 x 46.8 um and an 8.1 um channel) with 8.1 um margins, 117.9 um, which sets the die's height at 255.4 um with the two tile rows and the edge margins, and the width follows from the aspect ratio at 408.1 um. The four tiles of a row and three channels of 10.8 um then take 383.2 um of that width.
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
