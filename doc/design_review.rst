@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before the design work, and a second set of cases was worked through the plan afterwards. Each row gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
+Each row below is a case in which the architecture plan, as first written, fails against the requirements. The first table holds the findings taken into the plan before the design work, and the second the cases worked through the plan afterwards. Each row gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
 
 First review
 ------------
