@@ -43,3 +43,9 @@ The setup miss is on ``result_data[48]``, from ``u_out.o_data[48]``. Flat, the o
 the block's mean clock arrival, which the tile flops (331 to 361 ps) pull about 65 ps ahead of the top's
 result registers behind their clock gate (364 ps). The top's own run sees only its own registers and meets
 the budget. Hold is met at SS and FF, with +22.9 ps and +10.1 ps.
+
+CI (``.ci/run``) ran on a clean checkout of the freeze's documents commit with an empty home and passed in
+1,226 s: the function checks of both levels with coverage and mutants, both levels through detailed routing
+with no router marker and no negative slack (tile setup +33.0 ps and hold +17.9 ps at FF after its final
+stage, top setup +2.5 ps and hold +9.0 ps at FF after routing), both equivalence proofs, the floorplan
+check and the early sign-off checks.

@@ -32,7 +32,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home |
+| `.ci/run` | the test command: `make ci` from an empty home (about 20 minutes, run 012) |
 | `make ci` | the function checks of both levels, the flow at full size through routing, the equivalence proof, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
