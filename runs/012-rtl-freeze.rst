@@ -25,8 +25,9 @@ die                        87.696 x 66.420 um  408.132 x 255.420 um
 =========================  ==================  ==================
 
 The project's own checks ran on the tile's signed-off layout and the top's layout of run 011
-(``make flat-timing layout-figures``; the scan shift and reset simulations passed before on the same
-netlists). Flat timing reads the tile netlist and parasitics in every tile instance.
+(``make flat-timing layout-figures scan-sim reset-sim``). The scan shift simulation pushed a pattern
+through the tile's two chains of 2,628 flops and the top's eight chains of 5,916 or 5,917 flops on ``clk``
+and one of 89 on ``hclk``, and the four-state reset simulation found no control output unknown after reset. Flat timing reads the tile netlist and parasitics in every tile instance.
 
 .. code-block:: text
 

@@ -14,6 +14,9 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 |---|---|---|---|---|
 | clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +38.7 ps, hold +16.1 ps (FF) | met at SS, TT and FF by the top's own run (flow report: setup +1.4 ps, hold +8.8 ps at FF); on flat timing setup -3.9 ps at SS, open | 009, 011, 012 |
 | fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 011 |
+| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; 8 chains of 5,916 or 5,917 flops on clk and 89 on hclk shift correctly | 011, 012 |
+| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | | met by the top's own run | 011 |
+| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh on M5 to M9 | 011 |
 | insertion delay | at most 650 ps to any flip-flop, tiles included | 161 ps alone | 330.6 to 418.8 ps at SS on flat timing, tiles included | 012 |
 | skew | 60 ps in a tile, 120 ps block-wide | 24.5 ps alone | 88.1 ps block-wide and 25.5 ps in each tile at SS on flat timing | 012 |
 | throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | bench `test=workload`, `test=dense_rate` |
