@@ -22,3 +22,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 011,977708e+tree,wragby_ssa,final,1.4,0.0,8.8,1410 edges,0,4247.2,31756
 011,977708e+tree,ssa_tile,sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
 012,390d3cd,both,rtl freeze,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+013,390d3cd,wragby_ssa,sign-off drc and levels,n/a,n/a,n/a,n/a,0,n/a,n/a

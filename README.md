@@ -4,7 +4,7 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-The design is not signed off. The tile gives SIGNOFF PASS (run 011). The top is routed to GDS and meets setup and hold at every corner, but its clock pin slew, port register skew and IR drop miss their limits, its gate-level runs stop on a PE assertion before reset, and its last whole sign-off run stopped before drc ended (run 011). The RTL is frozen at commit 390d3cd (run 012).
+The design is not signed off. The tile gives SIGNOFF PASS (run 011). The top is routed to GDS and meets setup and hold at every corner, but its clock pin slew, port register skew and IR drop miss their limits, its gate-level runs stop on a PE assertion before reset, and its last whole sign-off run stopped during drc (run 011), which then passed with levels in a run of its own (run 013). The RTL is frozen at commit 390d3cd (run 012).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Figures come from the runs named in the last column, recorded in `runs/` with th
 | SLVT share | at most 25% of cells | 11.4% | 6.1%, and 10.7% over the whole block | 012 |
 | tile utilization | 68% at the start of placement | 67.8% at the floorplan, 75.3% routed | | 009 |
 | floorplan | 1.6:1 rectangle, plain channels at most 12 um | 87.7 x 66.4 um | 408.1 x 255.4 um (1.598:1), channels 10.8 um | 011 |
-| router and DRC markers | none | 0 and 0 | 0 router markers, kit DRC not finished | 011 |
+| router and DRC markers | none | 0 and 0 | 0 and 0 (214 of 1,066 windows drawn) | 011, 013 |
 | window read ports | worst slack at SS, reported | +35.0 ps alone | +49.8 ps at SS on flat timing | 007, 012 |
 | register files | share of tile cell area, reported | 34.1% (accumulator 27.5%, window 6.5%) | | 012 |
 | cells | 39,000 a tile and 28,000 in the top (estimates) | 21,785 synthesized | 13,151 synthesized in the top's own logic | 012 |
@@ -66,7 +66,7 @@ Every item that does not pass stands in `signoff/pending` with its figure and ca
 - Top static IR drop, 2.85% on VDD against the top's 2.5% share, on the band's north edge below the tile pins.
 - Top gate-level runs from seed 3 and from all ones stop on the PE product assertion, which fires before the tile's reset arrives. It changes no logic.
 - Top equivalence and RTL comparison (rows starting with 'tool:'): the scan stitch rewires the tiles' scan inputs, which the RTL ties to 0, and the sign-off configuration can name only ports as inserted. The project's own proof (`make top-equiv`) ties them back and passes.
-- Top kit DRC and the checks that follow it (levels, goals, record) have not finished on a whole run.
+- The top's goals and record checks have not run in a whole run, since run 011 stopped during drc. Its drc and levels passed on their own (run 013).
 - `make handoff` builds the top's abstract and timing views with the tile's scripts, and was not run this session.
 - The top's own logic and the tile are below their estimates (13,151 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
 - Scan capture and fault coverage are not measured. The scan shift simulation, the four-state reset simulation and the layout figures pass, and flat timing fails as above (`make checks`, run 012).
