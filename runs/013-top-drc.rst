@@ -18,7 +18,8 @@ The deck found nothing outside the rules that stock blocks also break, on the 21
 the only failure was the pending row, which is now removed. Of the rules that runs 009 and 010 had shown in
 their partial windows, the via rules (V4.M5.AUX.2 to V7.M8.AUX.2) and M4.S.5 and M5.S.5 are among the stock
 rules. M4.W.5 and M5.W.5 are not, and no marker of them lies in the windows drawn here. Those windows are a
-sample, and earlier layouts, so these two rules remain a risk in the windows not drawn. The levels check
+sample, and the earlier markers came from earlier layouts, so these two rules remain a risk in the windows
+not drawn. The levels check
 found the tile's passing run on the same GDS and RTL.
 
 The goals and record checks of the top have still not run in a whole run, and the windows that the deck did
