@@ -46,7 +46,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface, integration notes and the design review |
+| `doc/` | the specification, the interface, integration notes and the design review; `doc/images/` holds the layout pictures that `make tile-picture` and `make top-picture` write |
 | `rtl/` | the RTL: `tile/`, `top/` and the wrappers in `lib/` |
 | `model/` | the reference model, the macro simulation models and the clock-gate cell model |
 | `tb/`, `tests/cases/` | the testbenches and the cases that the model generates |
