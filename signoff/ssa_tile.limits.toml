@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# tile outline fixed at RTL freeze, 87.696 x 66.420 um (68% utilization at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 5825

@@ -76,3 +76,8 @@ max = 128
 [[goal]]
 figure = "bench_dense_output_tile_cycles"
 max = 256
+
+# block outline fixed at RTL freeze, 408.132 x 255.420 um (1.6:1 on the row grid)
+[[goal]]
+figure = "die_area_um2"
+max = 104246
