@@ -49,7 +49,7 @@ tile-synth: $(tile_dir)/synth.v
 # tile floorplan
 $(tile_dir)/floorplan.hash: $(tile_dir)/synth.v flow/ssa_tile/setup.tcl flow/ssa_tile/floorplan.tcl $(floorplan_lib) \
 		flow/lib/core_size.tcl flow/lib/edge_pins.tcl flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
-		constraints/ssa_tile.func.sdc tools/tools.mk FORCE
+		tools/hooks/tracks.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(tile_dir)/floorplan.def: $(tile_dir)/floorplan.hash
@@ -104,7 +104,7 @@ $(2)/route.def: $(2)/route.hash
 	$$(call pnr_stage,$(1),$(2),route,flow/lib/route.tcl)
 	@cat $(2)/reports/route.txt
 
-$(2)/eco.hash: $(2)/route.def flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(routed_lib) $(3) tools/tools.mk FORCE
+$(2)/eco.hash: $(2)/route.def flow/$(1)/setup.tcl flow/$(1)/eco.tcl tools/hooks/routed_repair.tcl $(routed_lib) $(3) tools/tools.mk FORCE
 	$$(hash_inputs)
 
 $(2)/eco.def: $(2)/eco.hash
@@ -112,7 +112,7 @@ $(2)/eco.def: $(2)/eco.hash
 	$$(call pnr_stage,$(1),$(2),eco,flow/$(1)/eco.tcl)
 	@cat $(2)/reports/eco.txt
 
-$(2)/final.hash: $(2)/eco.def flow/$(1)/setup.tcl flow/lib/final.tcl $(routed_lib) $(3) tools/tools.mk FORCE
+$(2)/final.hash: $(2)/eco.def flow/$(1)/setup.tcl flow/lib/final.tcl tools/hooks/finish_route.tcl $(routed_lib) $(3) tools/tools.mk FORCE
 	$$(hash_inputs)
 
 $(2)/final.def: $(2)/final.hash

@@ -20,8 +20,8 @@ global_connect
 check_placement
 
 # mend markers left by the fill
-set left [finish_route]
-puts "final: $left router markers after fill"
+source tools/hooks/finish_route.tcl
+puts "final: $route_markers_left router markers after fill"
 
 source flow/lib/save.tcl
 source flow/lib/routed_report.tcl

@@ -20,7 +20,7 @@ set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+source tools/hooks/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place the pins
