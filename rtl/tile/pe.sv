@@ -250,8 +250,14 @@ module pe #(
   endfunction
 
   // Check that the product register holds the products of the bytes read in the cycle before
+  // The check starts once the PE has seen its reset: from a random start state the history that $past reads
+  // is not defined until then, and rst_n reaches the tile through the top's distribution registers some
+  // cycles after the top's own reset. The flag is simulation state for the assertion only.
+  // synthesis translate_off
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
   for (genvar value = 0; value < 4; value++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       read_valid |=>
         product_nan_q[value] == $past(active_nan_q[value] || read_data[8*value +: 7] == 7'h7F)
         && (product_nan_q[value]
@@ -259,5 +265,6 @@ module pe #(
                == $past(expected_product(read_data[8*value +: 8], active_sign_q[value],
                                          active_significand_q[4*value +: 4], active_shift_q[5*value +: 5]))));
   end
+  // synthesis translate_on
 
 endmodule
