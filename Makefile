@@ -49,7 +49,7 @@ tile-synth: $(tile_dir)/synth.v
 # tile floorplan
 $(tile_dir)/floorplan.hash: $(tile_dir)/synth.v flow/ssa_tile/setup.tcl flow/ssa_tile/floorplan.tcl $(floorplan_lib) \
 		flow/lib/core_size.tcl flow/lib/edge_pins.tcl flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
-		tools/hooks/tracks.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
+		tools/hooks/tracks.tcl tools/hooks/floorplan_rows.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(tile_dir)/floorplan.def: $(tile_dir)/floorplan.hash
@@ -72,7 +72,7 @@ $(tile_dir)/place.def: $(tile_dir)/place.hash
 tile-place: $(tile_dir)/place.def
 
 # tile clock tree
-$(tile_dir)/clock.hash: $(tile_dir)/place.def flow/ssa_tile/setup.tcl flow/ssa_tile/clock.tcl $(open_stage) \
+$(tile_dir)/clock.hash: $(tile_dir)/place.def flow/ssa_tile/setup.tcl flow/ssa_tile/clock.tcl tools/hooks/clock_tree.tcl $(open_stage) \
 		flow/lib/place_report.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
@@ -121,7 +121,8 @@ $(2)/final.def: $(2)/final.hash
 	@cat $(2)/reports/final.txt
 endef
 
-routed_lib := $(open_stage) flow/lib/place_report.tcl flow/lib/routed_report.tcl
+routed_lib := $(open_stage) flow/lib/place_report.tcl flow/lib/routed_report.tcl tools/hooks/route_check.tcl \
+	tools/hooks/extract.tcl tools/hooks/corner_reports.tcl
 $(eval $(call routed_stages,ssa_tile,$(tile_dir),constraints/ssa_tile.func.sdc))
 
 tile-groute: $(tile_dir)/groute.def
@@ -146,7 +147,7 @@ $(tile_dir)/final.gds: $(tile_dir)/gds.hash
 tile-gds: $(tile_dir)/final.gds
 
 # tile views for the top
-$(tile_dir)/abstract.hash: $(tile_dir)/final.def flow/ssa_tile/setup.tcl $(open_stage) flow/lib/abstract.tcl flow/lib/timing_view.tcl \
+$(tile_dir)/abstract.hash: $(tile_dir)/final.def flow/ssa_tile/setup.tcl $(open_stage) flow/lib/abstract.tcl flow/lib/timing_view.tcl tools/hooks/extract.tcl \
 		constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
@@ -218,7 +219,7 @@ $(top_dir)/place.def: $(top_dir)/place.hash
 top-place: $(top_dir)/place.def
 
 # top clock tree
-$(top_dir)/clock.hash: $(top_dir)/place.def $(tile_views) flow/wragby_ssa/setup.tcl flow/wragby_ssa/clock.tcl $(open_stage) \
+$(top_dir)/clock.hash: $(top_dir)/place.def $(tile_views) flow/wragby_ssa/setup.tcl flow/wragby_ssa/clock.tcl tools/hooks/clock_tree.tcl $(open_stage) \
 		flow/lib/place_report.tcl constraints/wragby_ssa.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 

@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 # ASAP7 has one set of wire values, so the file serves every corner.
 if {$::env(CHECK_EXTRACT)} {
     puts "flat-timing: extracting the parasitics of $design from $::env(CHECK_DB)"
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    source tools/hooks/extract.tcl
     write_spef $::env(CHECK_SPEF)
 } else {
     puts "flat-timing: estimating the parasitics of $design from $::env(CHECK_DB)"

@@ -2,7 +2,8 @@
 
 # count the router's markers
 file mkdir $build_dir/reports
-detailed_route -check_only -output_drc $build_dir/reports/$stage.drc.rpt -verbose 0
+set route_check_file $build_dir/reports/$stage.drc.rpt
+source tools/hooks/route_check.tcl
 set markers 0
 if {[file exists $build_dir/reports/$stage.drc.rpt]} {
     set drc_file [open $build_dir/reports/$stage.drc.rpt]
@@ -11,16 +12,9 @@ if {[file exists $build_dir/reports/$stage.drc.rpt]} {
 }
 
 # extract and time each corner
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source tools/hooks/extract.tcl
 set stage_parasitics extracted
-set corner_lines {}
-foreach name [lmap scene [sta::scenes] { $scene name }] {
-    lappend corner_lines [format "setup_wns_ps_%s %.1f" $name [worst_slack -max -scene $name]]
-    lappend corner_lines [format "hold_wns_ps_%s %.1f" $name [worst_slack -min -scene $name]]
-    report_checks -path_delay min -group_path_count 10 -scene $name > $build_dir/reports/$stage.hold_$name.txt
-    report_clock_skew -scene $name -include_internal_latency > $build_dir/reports/$stage.skew_$name.txt
-    report_clock_latency -scene $name -include_internal_latency > $build_dir/reports/$stage.latency_$name.txt
-}
+source tools/hooks/corner_reports.tcl
 source flow/lib/place_report.tcl
 set report [open $build_dir/reports/$stage.txt a]
 puts $report [join [list "router_markers $markers" {*}$corner_lines] \n]

@@ -62,7 +62,7 @@ proc free_pin {pin} {
 # stitch the chains
 # Each domain's flops are cut into strips: scan_strip_rows rows from south to north, each cut by x into
 # as many strips as the row has chains. A chain runs down the west half of its strip and up the east half,
-# row by row, then through the chains of its block in scan_blocks, if any, to its scan output.
+# row by row, to its scan output. A chain with a block in scan_blocks starts at that block's last chain.
 set rows [expr {[info exists scan_strip_rows] ? $scan_strip_rows : 1}]
 dict for {clock chains} $scan_domains {
     set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
@@ -108,8 +108,22 @@ dict for {clock chains} $scan_domains {
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         }
 
-        # link the scan input and each flop to the next
-        set net [port_net "scan_in\[$chain\]"]
+        # start from the scan input, or from the block's last chain
+        # The RTL takes scan_in into the block's first chain, each chain's output into the next, and the last
+        # one out to scan_out. The top's own flops of the chain go between that last output and scan_out.
+        set through ""
+        if {[info exists scan_blocks] && [llength $scan_blocks] > $chain} {
+            set through [$block findInst [lindex $scan_blocks $chain]]
+            set block_chains 0
+            while {[$through findITerm "scan_in\[$block_chains\]"] ne "NULL"} { incr block_chains }
+            set net [[$through findITerm "scan_out\[[expr {$block_chains - 1}]\]"] getNet]
+            if {$net eq "NULL"} { error "scan: [$through getName] drives no net from its last scan output" }
+            set through "[$through getName] and "
+        } else {
+            set net [port_net "scan_in\[$chain\]"]
+        }
+
+        # link each flop to the next
         foreach flop $order {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $net
@@ -119,26 +133,6 @@ dict for {clock chains} $scan_domains {
                 set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
                 $out connect $net
             }
-        }
-
-        # pass through the block's own chains
-        set through ""
-        if {[info exists scan_blocks] && [llength $scan_blocks] > $chain} {
-            set through [$block findInst [lindex $scan_blocks $chain]]
-            set block_chains 0
-            while {[$through findITerm "scan_in\[$block_chains\]"] ne "NULL"} { incr block_chains }
-            for {set part 0} {$part < $block_chains} {incr part} {
-                set pin [$through findITerm "scan_in\[$part\]"]
-                free_pin $pin
-                $pin connect $net
-                set out [$through findITerm "scan_out\[$part\]"]
-                set net [$out getNet]
-                if {$net eq "NULL"} {
-                    set net [odb::dbNet_create $block "[$through getName]_scan_out_$part"]
-                    $out connect $net
-                }
-            }
-            set through " and [$through getName]"
         }
 
         # drive the scan output in place of its tie
@@ -172,7 +166,7 @@ dict for {clock chains} $scan_domains {
             [$buffer findITerm Y] connect $port_net
             $out_port connect $port_net
         }
-        puts "scan: chain $chain on $clock from scan_in\[$chain\] through [llength $order] flops$through to scan_out\[$chain\]"
+        puts "scan: chain $chain on $clock from scan_in\[$chain\] through $through[llength $order] flops to scan_out\[$chain\]"
     }
 }
 

@@ -13,6 +13,6 @@ source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
 # time the routed block
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source tools/hooks/extract.tcl
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$lib_corner $build_dir/views/${design}_[string tolower $lib_corner].lib

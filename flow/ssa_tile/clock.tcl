@@ -13,8 +13,11 @@ set_wire_rc -clock -layer M5
 
 # build the tree
 # The specification gives the tile about 300 ps of insertion and at most 60 ps of skew.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 60
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 60
+set clock_tree_args {}
+source tools/hooks/clock_tree.tcl
 
 # time the ports against the tree
 # The port budgets count from the mean arrival at the registers once the tree exists, so the constraints

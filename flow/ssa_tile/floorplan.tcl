@@ -18,7 +18,7 @@ set site_width 0.054
 set row_height 0.27
 set rows [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / $site_width)}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_space
+source tools/hooks/floorplan_rows.tcl
 source $platform/openRoad/make_tracks.tcl
 source tools/hooks/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

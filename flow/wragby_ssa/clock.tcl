@@ -37,8 +37,12 @@ set_wire_rc -clock -layer M5
 # The tiles' clock pins are balanced against the top's flops by the insertion delay in the tile views.
 # Register clock pins are held to 55 ps of slew at SS, and each leaf cluster to 20 sinks within 30 um.
 # Sign-off allows 60 ps at TT, and leaves of 28 flops spread over 95 um of the band reached 109 ps there.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 60 -max_slew 55 -sink_clustering_size 20 -sink_clustering_max_diameter 30
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 60
+set clock_max_slew 55
+set clock_tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
+source tools/hooks/clock_tree.tcl
 
 # hang each SRAM on the nearest leaf of the clk register tree
 # A leaf is a tree net that clocks flip-flops of the top and reaches the clk port through buffers alone.
