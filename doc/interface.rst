@@ -24,7 +24,7 @@ Port                Dir    Width  Description
 ``scan_out``        out    9      scan chain outputs
 ==================  =====  =====  ===========================================================
 
-Both resets may be asserted asynchronously and must be released synchronously to their own clock. ``rst_n`` must stay low for at least four ``clk`` cycles and ``hresetn`` for at least one ``hclk`` cycle. Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
+Both resets may be asserted asynchronously and must be released synchronously to their own clock. Each must stay low for as long as :doc:`specification` requires under "Clocks, resets and crossings". Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
 
 Activation stream (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,4 +204,4 @@ A weight write in cycle w (``weight_valid`` high) writes ``weight_block`` into t
 
 The column sums of the window write in cycle t land in the accumulator entry of ``accum_pixel`` in cycle t + 6. A drain read in cycle t + 7 includes them, and one in cycle t + 6 does not. With ``accum_clear`` high, the sum replaces the entry and its NaN flag instead of adding to them.
 
-A drain read in cycle d (``drain_valid`` high) reads every column's entry of ``drain_pixel`` as it stands at the start of cycle d. The converted results are on ``drain_result`` with ``drain_result_valid`` high in cycle d + 3. ``drain_result_valid`` is low in all other cycles, and ``drain_result`` then holds its last value.
+A drain read in cycle d (``drain_valid`` high) reads every column's entry of ``drain_pixel`` as it stands at the start of cycle d. The converted results are on ``drain_result`` with ``drain_result_valid`` high in cycle d + 3. ``drain_result_valid`` is low in all other cycles, and ``drain_result`` then holds its last value. Its register has no reset, so ``drain_result`` is undefined from a reset until the first drain read after it is presented.

@@ -94,7 +94,7 @@ The read-modify-write of the accumulator takes two cycles, because an 8:1 read, 
 
 The column sum is below 8 x 2^36 = 2^39 in magnitude, so it is 40 bits with its sign.
 
-The drain port reads the entry in cycle d, converts it in cycles d + 1 and d + 2 (leading-one detection, normalization, rounding) and presents it in cycle d + 3.
+The drain port reads the entry in cycle d, converts it in cycles d + 1 and d + 2 (leading-one detection, normalization, rounding) and presents it in cycle d + 3. The result register has no reset, so ``drain_result`` is undefined from a reset until the first drain read after it is presented.
 
 Units
 -----
@@ -139,7 +139,9 @@ Clocks, resets and crossings
 
 ``clk`` clocks the tiles, the SRAMs and all datapath logic. ``hclk`` clocks only the AHB-Lite slave, its registers and its side of the crossings.
 
-``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served.
+``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe, so they enter reset one edge after the rest of the domain and leave it three edges later. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served.
+
+``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle. Every register with a reset takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.86 ns) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
 
 A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
 

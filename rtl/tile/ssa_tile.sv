@@ -27,8 +27,12 @@ module ssa_tile #(
   output logic [1:0]            scan_out
 );
 
-  // COLUMNS may be 2, 3 or 4
   localparam int PORTS = 4 * COLUMNS;
+
+  // Refuse a column count outside 2 to 4
+  if (COLUMNS < 2 || COLUMNS > 4) begin : g_columns_unsupported
+    $error("ssa_tile: COLUMNS is %0d, outside the supported 2 to 4", COLUMNS);
+  end
 
   logic                  row0_swap;
   logic                  row1_swap;

@@ -31,36 +31,36 @@ module ahb_regs #(
 
   // command crossing
   input  logic        in_reset,
-  input  logic        cmd_idle,
-  output logic        cmd_start,
-  output logic [4:0]  cmd_pairs,      // pairs modulo 32: 32 is 0
-  output logic        cmd_dense,
-  output logic        cmd_clear,
-  output logic        cmd_drain,
-  output logic [15:0] cmd_tiles,
-  input  logic        ans_valid,
-  input  logic        ans_ok,
+  input  logic        command_idle,
+  output logic        command_start,
+  output logic [4:0]  command_pairs,  // pairs modulo 32: 32 is 0
+  output logic        command_dense,
+  output logic        command_clear,
+  output logic        command_drain,
+  output logic [15:0] command_tiles,
+  input  logic        answer_valid,
+  input  logic        answer_ok,
 
   // status copies
-  input  logic [1:0]  st_queued,
-  input  logic [15:0] st_done
+  input  logic [1:0]  status_queued,
+  input  logic [15:0] status_done
 );
 
-  localparam logic [2:0] A_ID      = 3'd0;
-  localparam logic [2:0] A_LAYER   = 3'd1;
-  localparam logic [2:0] A_TILES   = 3'd2;
-  localparam logic [2:0] A_COMMAND = 3'd3;
-  localparam logic [2:0] A_STATUS  = 3'd4;
-  localparam logic [2:0] A_DONE    = 3'd5;
+  localparam logic [2:0] OFFSET_ID      = 3'd0;
+  localparam logic [2:0] OFFSET_LAYER   = 3'd1;
+  localparam logic [2:0] OFFSET_TILES   = 3'd2;
+  localparam logic [2:0] OFFSET_COMMAND = 3'd3;
+  localparam logic [2:0] OFFSET_STATUS  = 3'd4;
+  localparam logic [2:0] OFFSET_DONE    = 3'd5;
 
   // Data phase: idle, read, write, first and second ERROR cycle, command
   // waiting for the crossing, command waiting for the answer, command done
-  typedef enum logic [2:0] {P_IDLE, P_READ, P_WRITE, P_ERR1, P_ERR2,
-                            P_CMD_IDLE, P_CMD_ANS, P_CMD_OK} phase_t;
+  typedef enum logic [2:0] {PHASE_IDLE, PHASE_READ, PHASE_WRITE, PHASE_ERROR1, PHASE_ERROR2,
+                            PHASE_COMMAND_IDLE, PHASE_COMMAND_ANSWER, PHASE_COMMAND_OK} phase_t;
 
   phase_t      phase;
   phase_t      phase_next;
-  logic [2:0]  dp_addr;
+  logic [2:0]  data_phase_addr;
   logic        take;
   logic        ends;
 
@@ -73,65 +73,65 @@ module ahb_regs #(
 
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
   // Data phases that end in this cycle (hreadyout high)
-  assign ends = (phase == P_IDLE) | (phase == P_READ) | (phase == P_WRITE) |
-                (phase == P_ERR2) | (phase == P_CMD_OK);
+  assign ends = (phase == PHASE_IDLE) | (phase == PHASE_READ) | (phase == PHASE_WRITE) |
+                (phase == PHASE_ERROR2) | (phase == PHASE_COMMAND_OK);
 
   assign layer_ok = (layer_pairs != 6'd0) & (layer_pairs <= 6'd32) &
                     ~(layer_dense & (layer_pairs > 6'd16)) & (tiles != 16'd0);
 
-  assign cmd_start = (phase == P_CMD_IDLE) & ~in_reset & cmd_idle & layer_ok;
-  assign cmd_pairs = layer_pairs[4:0];
-  assign cmd_dense = layer_dense;
-  assign cmd_clear = layer_clear;
-  assign cmd_drain = layer_drain;
-  assign cmd_tiles = tiles;
+  assign command_start = (phase == PHASE_COMMAND_IDLE) & ~in_reset & command_idle & layer_ok;
+  assign command_pairs = layer_pairs[4:0];
+  assign command_dense = layer_dense;
+  assign command_clear = layer_clear;
+  assign command_drain = layer_drain;
+  assign command_tiles = tiles;
 
   always_comb begin
     phase_next = phase;
     if (ends) begin
       if (!take)
-        phase_next = P_IDLE;
+        phase_next = PHASE_IDLE;
       else if (ahb_hsize != 3'b010)
-        phase_next = P_ERR1;
+        phase_next = PHASE_ERROR1;
       else if (!ahb_hwrite)
-        phase_next = P_READ;
-      else if (ahb_haddr[4:2] == A_COMMAND)
-        phase_next = P_CMD_IDLE;
+        phase_next = PHASE_READ;
+      else if (ahb_haddr[4:2] == OFFSET_COMMAND)
+        phase_next = PHASE_COMMAND_IDLE;
       else
-        phase_next = P_WRITE;
+        phase_next = PHASE_WRITE;
     end else begin
       case (phase)
-        P_ERR1:     phase_next = P_ERR2;
-        P_CMD_IDLE: begin
-          if (in_reset || (cmd_idle && !layer_ok))
-            phase_next = P_ERR1;
-          else if (cmd_idle)
-            phase_next = P_CMD_ANS;
+        PHASE_ERROR1:       phase_next = PHASE_ERROR2;
+        PHASE_COMMAND_IDLE: begin
+          if (in_reset || (command_idle && !layer_ok))
+            phase_next = PHASE_ERROR1;
+          else if (command_idle)
+            phase_next = PHASE_COMMAND_ANSWER;
         end
-        P_CMD_ANS: begin
+        PHASE_COMMAND_ANSWER: begin
           if (in_reset)
-            phase_next = P_ERR1;
-          else if (ans_valid)
-            phase_next = ans_ok ? P_CMD_OK : P_ERR1;
+            phase_next = PHASE_ERROR1;
+          else if (answer_valid)
+            phase_next = answer_ok ? PHASE_COMMAND_OK : PHASE_ERROR1;
         end
-        default:    phase_next = P_IDLE;
+        default:            phase_next = PHASE_IDLE;
       endcase
     end
   end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      phase         <= P_IDLE;
-      dp_addr       <= 3'd0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
+      phase           <= PHASE_IDLE;
+      data_phase_addr <= 3'd0;
+      ahb_hreadyout   <= 1'b1;
+      ahb_hresp       <= 1'b0;
     end else begin
       phase         <= phase_next;
-      ahb_hreadyout <= (phase_next != P_ERR1) & (phase_next != P_CMD_IDLE) &
-                       (phase_next != P_CMD_ANS);
-      ahb_hresp     <= (phase_next == P_ERR1) | (phase_next == P_ERR2);
+      ahb_hreadyout <= (phase_next != PHASE_ERROR1) & (phase_next != PHASE_COMMAND_IDLE) &
+                       (phase_next != PHASE_COMMAND_ANSWER);
+      ahb_hresp     <= (phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2);
       if (ends && take)
-        dp_addr <= ahb_haddr[4:2];
+        data_phase_addr <= ahb_haddr[4:2];
     end
   end
 
@@ -143,14 +143,14 @@ module ahb_regs #(
       layer_clear <= 1'b0;
       layer_drain <= 1'b0;
       tiles       <= 16'd0;
-    end else if (phase == P_WRITE) begin
-      if (dp_addr == A_LAYER) begin
+    end else if (phase == PHASE_WRITE) begin
+      if (data_phase_addr == OFFSET_LAYER) begin
         layer_pairs <= ahb_hwdata[5:0];
         layer_dense <= ahb_hwdata[8];
         layer_clear <= ahb_hwdata[9];
         layer_drain <= ahb_hwdata[10];
       end
-      if (dp_addr == A_TILES)
+      if (data_phase_addr == OFFSET_TILES)
         tiles <= ahb_hwdata[15:0];
     end
   end
@@ -158,14 +158,14 @@ module ahb_regs #(
   // Read data of the data phase
   always_comb begin
     ahb_hrdata = 32'd0;
-    if (phase == P_READ) begin
-      case (dp_addr)
-        A_ID:     ahb_hrdata = {16'h5753, 8'h01, 8'(COLUMNS)};
-        A_LAYER:  ahb_hrdata = {21'd0, layer_drain, layer_clear, layer_dense, 2'd0, layer_pairs};
-        A_TILES:  ahb_hrdata = {16'd0, tiles};
-        A_STATUS: ahb_hrdata = {28'd0, st_queued, (st_queued != 2'd0), in_reset};
-        A_DONE:   ahb_hrdata = {16'd0, st_done};
-        default:  ahb_hrdata = 32'd0;
+    if (phase == PHASE_READ) begin
+      case (data_phase_addr)
+        OFFSET_ID:     ahb_hrdata = {16'h5753, 8'h01, 8'(COLUMNS)};
+        OFFSET_LAYER:  ahb_hrdata = {21'd0, layer_drain, layer_clear, layer_dense, 2'd0, layer_pairs};
+        OFFSET_TILES:  ahb_hrdata = {16'd0, tiles};
+        OFFSET_STATUS: ahb_hrdata = {28'd0, status_queued, (status_queued != 2'd0), in_reset};
+        OFFSET_DONE:   ahb_hrdata = {16'd0, status_done};
+        default:       ahb_hrdata = 32'd0;
       endcase
     end
   end

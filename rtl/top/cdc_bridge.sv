@@ -27,95 +27,95 @@ module cdc_bridge (
   input  logic        rst_n,          // synchronized compute reset
   input  logic        rst_raw_n,      // compute reset pin, for the hclk view
 
-  output logic        c_enqueue,
-  output logic [4:0]  c_pairs,        // pairs modulo 32: 32 is 0
-  output logic        c_dense,
-  output logic        c_clear,
-  output logic        c_drain,
-  output logic [15:0] c_tiles,
-  input  logic        c_room,
-  input  logic [1:0]  c_queued,
-  input  logic [15:0] c_done,
+  output logic        compute_enqueue,
+  output logic [4:0]  compute_pairs,  // pairs modulo 32: 32 is 0
+  output logic        compute_dense,
+  output logic        compute_clear,
+  output logic        compute_drain,
+  output logic [15:0] compute_tiles,
+  input  logic        compute_room,
+  input  logic [1:0]  compute_queued,
+  input  logic [15:0] compute_done,
 
   // hclk side
   input  logic        hclk,
-  output logic        h_in_reset,
-  output logic        h_cmd_idle,
-  input  logic        h_cmd_start,
-  input  logic [4:0]  h_pairs,
-  input  logic        h_dense,
-  input  logic        h_clear,
-  input  logic        h_drain,
-  input  logic [15:0] h_tiles,
-  output logic        h_ans_valid,
-  output logic        h_ans_ok,
-  output logic [1:0]  h_queued,
-  output logic [15:0] h_done
+  output logic        fabric_in_reset,
+  output logic        fabric_command_idle,
+  input  logic        fabric_command_start,
+  input  logic [4:0]  fabric_pairs,
+  input  logic        fabric_dense,
+  input  logic        fabric_clear,
+  input  logic        fabric_drain,
+  input  logic [15:0] fabric_tiles,
+  output logic        fabric_answer_valid,
+  output logic        fabric_answer_ok,
+  output logic [1:0]  fabric_queued,
+  output logic [15:0] fabric_done
 );
 
   // ---------------------------------------------------------------------------
   // Compute reset as seen in hclk
-  logic crst_h_n;
+  logic compute_rst_fabric_n;
 
-  sync_2ff u_sync_rst_h (.clk(hclk), .d(rst_raw_n), .q(crst_h_n));
+  sync_2ff u_sync_rst_h (.clk(hclk), .d(rst_raw_n), .q(compute_rst_fabric_n));
 
-  assign h_in_reset = ~crst_h_n;
+  assign fabric_in_reset = ~compute_rst_fabric_n;
 
   // ---------------------------------------------------------------------------
   // Command, hclk side
-  typedef enum logic [1:0] {H_IDLE, H_REQ, H_DRAIN} h_state_t;
+  typedef enum logic [1:0] {FABRIC_IDLE, FABRIC_REQUEST, FABRIC_DRAIN} fabric_state_t;
 
-  h_state_t    h_state;
-  logic        req_h;
-  logic        ack_s;
-  logic        rdy_s;
-  logic        ack_c;
-  logic        rdy_c;
-  logic        ok_c;
-  logic [4:0]  bank_pairs;
-  logic        bank_dense;
-  logic        bank_clear;
-  logic        bank_drain;
-  logic [15:0] bank_tiles;
+  fabric_state_t fabric_state;
+  logic          req_h;
+  logic          ack_s;
+  logic          rdy_s;
+  logic          ack_c;
+  logic          rdy_c;
+  logic          ok_c;
+  logic [4:0]    bank_pairs;
+  logic          bank_dense;
+  logic          bank_clear;
+  logic          bank_drain;
+  logic [15:0]   bank_tiles;
 
   sync_2ff u_sync_ack (.clk(hclk), .d(ack_c), .q(ack_s));
   sync_2ff u_sync_rdy (.clk(hclk), .d(rdy_c), .q(rdy_s));
 
   // A request is offered only while the clk side shows its ready level, so a
   // command just after the compute domain leaves reset waits rather than fail
-  assign h_cmd_idle = (h_state == H_IDLE) & crst_h_n & rdy_s;
+  assign fabric_command_idle = (fabric_state == FABRIC_IDLE) & compute_rst_fabric_n & rdy_s;
 
   always_ff @(posedge hclk) begin
-    if (!crst_h_n) begin
-      h_state     <= H_IDLE;
-      req_h       <= 1'b0;
-      h_ans_valid <= 1'b0;
-      h_ans_ok    <= 1'b0;
+    if (!compute_rst_fabric_n) begin
+      fabric_state        <= FABRIC_IDLE;
+      req_h               <= 1'b0;
+      fabric_answer_valid <= 1'b0;
+      fabric_answer_ok    <= 1'b0;
     end else begin
-      h_ans_valid <= 1'b0;
-      case (h_state)
-        H_IDLE: begin
-          if (h_cmd_start) begin
-            req_h   <= 1'b1;
-            h_state <= H_REQ;
+      fabric_answer_valid <= 1'b0;
+      case (fabric_state)
+        FABRIC_IDLE: begin
+          if (fabric_command_start) begin
+            req_h        <= 1'b1;
+            fabric_state <= FABRIC_REQUEST;
           end
         end
-        H_REQ: begin
+        FABRIC_REQUEST: begin
           if (ack_s) begin
-            h_ans_ok    <= ok_c;
-            h_ans_valid <= 1'b1;
-            req_h       <= 1'b0;
-            h_state     <= H_DRAIN;
+            fabric_answer_ok    <= ok_c;
+            fabric_answer_valid <= 1'b1;
+            req_h               <= 1'b0;
+            fabric_state        <= FABRIC_DRAIN;
           end else if (!rdy_s) begin
-            h_ans_ok    <= 1'b0;
-            h_ans_valid <= 1'b1;
-            req_h       <= 1'b0;
-            h_state     <= H_DRAIN;
+            fabric_answer_ok    <= 1'b0;
+            fabric_answer_valid <= 1'b1;
+            req_h               <= 1'b0;
+            fabric_state        <= FABRIC_DRAIN;
           end
         end
         default: begin
           if (!ack_s)
-            h_state <= H_IDLE;
+            fabric_state <= FABRIC_IDLE;
         end
       endcase
     end
@@ -123,61 +123,61 @@ module cdc_bridge (
 
   // The bank has no reset: it is read only while req is high
   always_ff @(posedge hclk) begin
-    if (h_state == H_IDLE && h_cmd_start) begin
-      bank_pairs <= h_pairs;
-      bank_dense <= h_dense;
-      bank_clear <= h_clear;
-      bank_drain <= h_drain;
-      bank_tiles <= h_tiles;
+    if (fabric_state == FABRIC_IDLE && fabric_command_start) begin
+      bank_pairs <= fabric_pairs;
+      bank_dense <= fabric_dense;
+      bank_clear <= fabric_clear;
+      bank_drain <= fabric_drain;
+      bank_tiles <= fabric_tiles;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Command, clk side
-  typedef enum logic [1:0] {C_WAIT, C_IDLE, C_ACK} c_state_t;
+  typedef enum logic [1:0] {COMPUTE_WAIT, COMPUTE_IDLE, COMPUTE_ACKNOWLEDGE} compute_state_t;
 
-  c_state_t c_state;
-  logic     req_c;
+  compute_state_t compute_state;
+  logic           req_c;
 
   sync_2ff u_sync_req (.clk(clk), .d(req_h), .q(req_c));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_state <= C_WAIT;
-      rdy_c   <= 1'b0;
-      ack_c   <= 1'b0;
-      ok_c    <= 1'b0;
+      compute_state <= COMPUTE_WAIT;
+      rdy_c         <= 1'b0;
+      ack_c         <= 1'b0;
+      ok_c          <= 1'b0;
     end else begin
-      case (c_state)
-        C_WAIT: begin
+      case (compute_state)
+        COMPUTE_WAIT: begin
           if (!req_c) begin
-            c_state <= C_IDLE;
-            rdy_c   <= 1'b1;
+            compute_state <= COMPUTE_IDLE;
+            rdy_c         <= 1'b1;
           end
         end
-        C_IDLE: begin
+        COMPUTE_IDLE: begin
           if (req_c) begin
-            ok_c    <= c_room;
-            ack_c   <= 1'b1;
-            c_state <= C_ACK;
+            ok_c          <= compute_room;
+            ack_c         <= 1'b1;
+            compute_state <= COMPUTE_ACKNOWLEDGE;
           end
         end
         default: begin
           if (!req_c) begin
-            ack_c   <= 1'b0;
-            c_state <= C_IDLE;
+            ack_c         <= 1'b0;
+            compute_state <= COMPUTE_IDLE;
           end
         end
       endcase
     end
   end
 
-  assign c_enqueue = (c_state == C_IDLE) & req_c & c_room;
-  assign c_pairs   = bank_pairs;
-  assign c_dense   = bank_dense;
-  assign c_clear   = bank_clear;
-  assign c_drain   = bank_drain;
-  assign c_tiles   = bank_tiles;
+  assign compute_enqueue = (compute_state == COMPUTE_IDLE) & req_c & compute_room;
+  assign compute_pairs   = bank_pairs;
+  assign compute_dense   = bank_dense;
+  assign compute_clear   = bank_clear;
+  assign compute_drain   = bank_drain;
+  assign compute_tiles   = bank_tiles;
 
   // ---------------------------------------------------------------------------
   // Status loop
@@ -201,17 +201,17 @@ module cdc_bridge (
 
   always_ff @(posedge clk) begin
     if (!sreq_c && !sack_c)
-      sbank_c <= {c_queued, c_done};
+      sbank_c <= {compute_queued, compute_done};
   end
 
   always_ff @(posedge hclk) begin
-    if (!crst_h_n) begin
-      sack_h   <= 1'b0;
-      h_queued <= 2'd0;
-      h_done   <= 16'd0;
+    if (!compute_rst_fabric_n) begin
+      sack_h        <= 1'b0;
+      fabric_queued <= 2'd0;
+      fabric_done   <= 16'd0;
     end else if (sreq_h && !sack_h) begin
-      sack_h              <= 1'b1;
-      {h_queued, h_done}  <= sbank_c;
+      sack_h                       <= 1'b1;
+      {fabric_queued, fabric_done} <= sbank_c;
     end else if (!sreq_h && sack_h) begin
       sack_h <= 1'b0;
     end

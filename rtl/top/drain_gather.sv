@@ -10,28 +10,28 @@ module drain_gather #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [8*32*COLUMNS-1:0] g_result,
-  input  logic [7:0]              g_valid,
+  input  logic [8*32*COLUMNS-1:0] gather_result,
+  input  logic [7:0]              gather_valid,
   output logic                    row_valid,
   output logic [1023:0]           row_data
 );
 
-  localparam int RW = 8 * 32 * COLUMNS;
+  localparam int ROW_WIDTH = 8 * 32 * COLUMNS;
 
-  logic [RW-1:0] row_q;
+  logic [ROW_WIDTH-1:0] row_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       row_valid <= 1'b0;
     else
-      row_valid <= |g_valid;
+      row_valid <= |gather_valid;
   end
 
   always_ff @(posedge clk)
-    row_q <= g_result;
+    row_q <= gather_result;
 
-  if (RW < 1024) begin : g_pad
-    assign row_data = {{(1024 - RW){1'b0}}, row_q};
+  if (ROW_WIDTH < 1024) begin : g_pad
+    assign row_data = {{(1024 - ROW_WIDTH){1'b0}}, row_q};
   end else begin : g_full
     assign row_data = row_q;
   end

@@ -34,41 +34,41 @@ module output_staging #(
 
   // Rows written and rows read, modulo 128: the staging row is the count
   // modulo 64, and a row is waiting while the counts differ
-  logic [6:0] wr_cnt;
-  logic [6:0] rd_cnt;
-  logic [5:0] wr_row;
-  logic [5:0] rd_row;
-  logic [2:0] rd_beat;
+  logic [6:0] write_count;
+  logic [6:0] read_count;
+  logic [5:0] write_row;
+  logic [5:0] read_row;
+  logic [2:0] read_beat;
   logic [6:0] reserved;
-  logic       rd_go;
+  logic       read_enable;
   logic       row_end;
   logic       row_end_q;
   logic       inflight;
-  logic [2:0] sel_q;
+  logic [2:0] beat_select_q;
 
-  assign wr_row  = wr_cnt[5:0];
-  assign rd_row  = rd_cnt[5:0];
-  assign rd_go   = (wr_cnt != rd_cnt) & ~row_valid & ({1'b0, out_count} + {2'b00, inflight} < 3'd3);
-  assign row_end = rd_go & (rd_beat == 3'(BEATS - 1));
+  assign write_row   = write_count[5:0];
+  assign read_row    = read_count[5:0];
+  assign read_enable = (write_count != read_count) & ~row_valid & ({1'b0, out_count} + {2'b00, inflight} < 3'd3);
+  assign row_end     = read_enable & (read_beat == 3'(BEATS - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_cnt    <= 7'd0;
-      rd_cnt    <= 7'd0;
-      rd_beat   <= 3'd0;
-      reserved  <= 7'd0;
-      room8     <= 1'b0;
-      row_end_q <= 1'b0;
-      inflight  <= 1'b0;
+      write_count <= 7'd0;
+      read_count  <= 7'd0;
+      read_beat   <= 3'd0;
+      reserved    <= 7'd0;
+      room8       <= 1'b0;
+      row_end_q   <= 1'b0;
+      inflight    <= 1'b0;
     end else begin
       if (row_valid)
-        wr_cnt <= wr_cnt + 7'd1;
-      if (rd_go) begin
+        write_count <= write_count + 7'd1;
+      if (read_enable) begin
         if (row_end) begin
-          rd_beat <= 3'd0;
-          rd_cnt  <= rd_cnt + 7'd1;
+          read_beat  <= 3'd0;
+          read_count <= read_count + 7'd1;
         end else begin
-          rd_beat <= rd_beat + 3'd1;
+          read_beat <= read_beat + 3'd1;
         end
       end
       // A row read out frees its reservation a cycle later
@@ -76,34 +76,34 @@ module output_staging #(
       reserved  <= reserved + (reserve8 ? 7'd8 : 7'd0) - (row_end_q ? 7'd1 : 7'd0);
       // Taken a cycle late: passes start at least eight cycles apart
       room8     <= (reserved <= 7'd56);
-      inflight  <= rd_go;
+      inflight  <= read_enable;
     end
   end
 
   always_ff @(posedge clk)
-    sel_q <= rd_beat;
+    beat_select_q <= read_beat;
 
-  logic [255:0] rdata [4];
+  logic [255:0] read_data [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
-    logic rd_m;
+    logic macro_read;
 
-    assign rd_m = rd_go & (rd_beat[2:1] == m[1:0]);
+    assign macro_read = read_enable & (read_beat[2:1] == m[1:0]);
 
     sram_64x256 u_sram (
       .clk   (clk),
-      .ce    (row_valid | rd_m),
+      .ce    (row_valid | macro_read),
       .we    (row_valid),
-      .addr  (row_valid ? wr_row : rd_row),
+      .addr  (row_valid ? write_row : read_row),
       .wdata (row_data[256*m +: 256]),
-      .rdata (rdata[m])
+      .rdata (read_data[m])
     );
   end
 
-  logic [255:0] word_sel;
+  logic [255:0] selected_word;
 
-  assign word_sel   = rdata[sel_q[2:1]];
-  assign beat_valid = inflight;
-  assign beat_data  = sel_q[0] ? word_sel[255:128] : word_sel[127:0];
+  assign selected_word = read_data[beat_select_q[2:1]];
+  assign beat_valid    = inflight;
+  assign beat_data     = beat_select_q[0] ? selected_word[255:128] : selected_word[127:0];
 
 endmodule

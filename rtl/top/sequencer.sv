@@ -2,10 +2,10 @@
 //
 // Queue. Two entries. A layer takes the entry and weight set of the parity of
 // its sequence number, so layers alternate sets A and B. Pointers (sequence
-// numbers modulo 4): wr_ptr (next to be queued), hd_ptr (head, retired when
-// its last pass ends), wp_ptr (layer whose weight beats the port takes),
-// af_ptr (layer whose activation tiles the port takes) and nx_ptr (layer of
-// the next pass to start).
+// numbers modulo 4): write_pointer (next to be queued), head_pointer (head,
+// retired when its last pass ends), weight_pointer (layer whose weight beats
+// the port takes), activation_pointer (layer whose activation tiles the port
+// takes) and next_pointer (layer of the next pass to start).
 //
 // Passes. A pass of K channels runs K/2 cycles u = 8j + s. In its cycle u
 // (the cycle in which the SRAM addresses are presented) it reads activation
@@ -28,53 +28,53 @@ module sequencer #(
 
   // layer commands
   input  logic        enqueue,
-  input  logic [4:0]  en_pairs,       // pairs modulo 32: 32 is 0
-  input  logic        en_dense,
-  input  logic        en_clear,
-  input  logic        en_drain,
-  input  logic [15:0] en_tiles,
-  output logic        q_room,
+  input  logic [4:0]  enqueue_pairs,  // pairs modulo 32: 32 is 0
+  input  logic        enqueue_dense,
+  input  logic        enqueue_clear,
+  input  logic        enqueue_drain,
+  input  logic [15:0] enqueue_tiles,
+  output logic        queue_room,
   output logic [1:0]  queued,
   output logic [15:0] done_count,
 
   // activation port and buffers
-  output logic        af_avail,
-  output logic [4:0]  af_pairs,
-  output logic [1:0]  buf_avail,
+  output logic        activation_layer_waiting,
+  output logic [4:0]  activation_layer_pairs,
+  output logic [1:0]  buffer_available,
   input  logic        tile_open,
-  input  logic        tile_open_buf,
+  input  logic        tile_open_buffer,
   input  logic        tile_done,
-  input  logic        tile_done_buf,
+  input  logic        tile_done_buffer,
 
   // weight port and sets
-  output logic        wq_avail,
-  output logic        wq_set,
-  output logic [9:0]  wq_last,
-  input  logic        wl_closed,
-  input  logic        wl_loaded,
-  input  logic        wl_loaded_set,
+  output logic        weight_layer_waiting,
+  output logic        weight_layer_set,
+  output logic [9:0]  weight_last_beat,
+  input  logic        weight_layer_closed,
+  input  logic        weight_layer_loaded,
+  input  logic        weight_loaded_set,
 
   // output staging
   input  logic        room8,
   output logic        reserve8,
 
   // SRAM reads
-  output logic        a_rd_en,
-  output logic        a_rd_buf,
-  output logic [7:0]  a_rd_addr,
-  output logic        w_rd_en,
-  output logic        w_rd_set,
-  output logic [7:0]  w_rd_addr,
+  output logic        activation_read_enable,
+  output logic        activation_read_buffer,
+  output logic [7:0]  activation_read_addr,
+  output logic        weight_read_enable,
+  output logic        weight_read_set,
+  output logic [7:0]  weight_read_addr,
 
   // tile strobes of this cycle, three cycles ahead of the tiles
-  output logic        st_window_valid,
-  output logic        st_window_swap,
-  output logic [2:0]  st_accum_pixel,
-  output logic        st_accum_clear,
-  output logic        st_weight_valid,
-  output logic [2:0]  st_weight_pe,
-  output logic        st_drain_valid,
-  output logic [2:0]  st_drain_pixel
+  output logic        strobe_window_valid,
+  output logic        strobe_window_swap,
+  output logic [2:0]  strobe_accum_pixel,
+  output logic        strobe_accum_clear,
+  output logic        strobe_weight_valid,
+  output logic [2:0]  strobe_weight_pe,
+  output logic        strobe_drain_valid,
+  output logic [2:0]  strobe_drain_pixel
 );
 
   localparam int SLOTS = 2 * COLUMNS;
@@ -82,47 +82,47 @@ module sequencer #(
   // ---------------------------------------------------------------------------
   // Queue entries (the entry of a layer is its sequence number modulo 2)
   // pairs modulo 32 (32 is 0): every count below is taken modulo its width
-  logic [4:0]  q_pairs [2];
-  logic        q_dense [2];
-  logic        q_clear [2];
-  logic        q_drain [2];
-  logic [15:0] q_tiles [2];
+  logic [4:0]  queue_pairs [2];
+  logic        queue_dense [2];
+  logic        queue_clear [2];
+  logic        queue_drain [2];
+  logic [15:0] queue_tiles [2];
   logic [1:0]  loaded;
 
-  logic [1:0]  wr_ptr;
-  logic [1:0]  hd_ptr;
-  logic [1:0]  wp_ptr;
-  logic [1:0]  af_ptr;
-  logic [15:0] af_tile;
+  logic [1:0]  write_pointer;
+  logic [1:0]  head_pointer;
+  logic [1:0]  weight_pointer;
+  logic [1:0]  activation_pointer;
+  logic [15:0] activation_tile;
 
   logic        retire;
 
   // ---------------------------------------------------------------------------
   // Running pass
-  logic       rn_active;
-  logic [4:0] rn_j;
-  logic [2:0] rn_s;
-  logic [4:0] rn_jlast;
-  logic       rn_buf;
-  logic       rn_slot;
-  logic       rn_clear;
-  logic       rn_drain;
-  logic       rn_final;
-  logic       rn_lastpass;
-  logic [4:0] wpa;
-  logic       rn_lastpair;
-  logic       rn_endnow;
+  logic       pass_active;
+  logic [4:0] pass_pair;
+  logic [2:0] pass_step;
+  logic [4:0] pass_final_pair;
+  logic       pass_buffer;
+  logic       pass_entry;
+  logic       pass_clear;
+  logic       pass_drain;
+  logic       pass_final;
+  logic       pass_retires;
+  logic [4:0] weight_pair;
+  logic       pass_in_last_pair;
+  logic       pass_ends;
 
-  assign queued = wr_ptr - hd_ptr;
-  assign q_room = (queued != 2'd2);
+  assign queued = write_pointer - head_pointer;
+  assign queue_room = (queued != 2'd2);
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
-      q_pairs[wr_ptr[0]] <= en_pairs;
-      q_dense[wr_ptr[0]] <= en_dense;
-      q_clear[wr_ptr[0]] <= en_clear;
-      q_drain[wr_ptr[0]] <= en_drain;
-      q_tiles[wr_ptr[0]] <= en_tiles;
+      queue_pairs[write_pointer[0]] <= enqueue_pairs;
+      queue_dense[write_pointer[0]] <= enqueue_dense;
+      queue_clear[write_pointer[0]] <= enqueue_clear;
+      queue_drain[write_pointer[0]] <= enqueue_drain;
+      queue_tiles[write_pointer[0]] <= enqueue_tiles;
     end
   end
 
@@ -130,69 +130,70 @@ module sequencer #(
   // weight beat, 64 x pairs - 1 (dense, pairs <= 16) or 32 x pairs - 1
   // (sparse, pairs <= 32), and tiles - 1. No port or pass uses an entry in the
   // cycle after it is queued.
-  logic [9:0]  q_wlast [2];
-  logic [15:0] q_tlast [2];
+  logic [9:0]  queue_weight_last [2];
+  logic [15:0] queue_tile_last [2];
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      q_wlast[e] <= q_dense[e] ? ({q_pairs[e][3:0], 6'd0} - 10'd1) : ({q_pairs[e], 5'd0} - 10'd1);
-      q_tlast[e] <= q_tiles[e] - 16'd1;
+      queue_weight_last[e] <= queue_dense[e] ? ({queue_pairs[e][3:0], 6'd0} - 10'd1) : ({queue_pairs[e], 5'd0} - 10'd1);
+      queue_tile_last[e] <= queue_tiles[e] - 16'd1;
     end
   end
 
-  // Weight port: the layer wp_ptr takes 4 x K/2 beats (sparse) or 4 x K (dense)
-  assign wq_avail    = (wp_ptr != wr_ptr);
-  assign wq_set      = wp_ptr[0];
-  assign wq_last     = q_wlast[wp_ptr[0]];
+  // Weight port: the layer weight_pointer takes 4 x K/2 beats (sparse) or
+  // 4 x K (dense)
+  assign weight_layer_waiting = (weight_pointer != write_pointer);
+  assign weight_layer_set     = weight_pointer[0];
+  assign weight_last_beat     = queue_weight_last[weight_pointer[0]];
 
-  // Activation port: the layer af_ptr takes its tiles in turn. The port counts
-  // the tiles it opens, so the count does not wait on the stream's valid. A
-  // layer waits for tiles from the second cycle after it is queued (wr_ptr_q),
-  // so the last-tile compare may be registered: a tile opens at least eight
-  // cycles after the one before it.
-  logic       af_last_tile;
-  logic [1:0] wr_ptr_q;
+  // Activation port: the layer activation_pointer takes its tiles in turn. The
+  // port counts the tiles it opens, so the count does not wait on the stream's
+  // valid. A layer waits for tiles from the second cycle after it is queued
+  // (write_pointer_q), so the last-tile compare may be registered: a tile
+  // opens at least eight cycles after the one before it.
+  logic       activation_last_tile;
+  logic [1:0] write_pointer_q;
 
-  assign af_avail     = (af_ptr != wr_ptr_q);
-  assign af_pairs     = q_pairs[af_ptr[0]];
+  assign activation_layer_waiting = (activation_pointer != write_pointer_q);
+  assign activation_layer_pairs   = queue_pairs[activation_pointer[0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr_q     <= 2'd0;
-      af_last_tile <= 1'b0;
+      write_pointer_q      <= 2'd0;
+      activation_last_tile <= 1'b0;
     end else begin
-      wr_ptr_q     <= wr_ptr;
-      af_last_tile <= (af_tile == q_tiles[af_ptr[0]] - 16'd1);
+      write_pointer_q      <= write_pointer;
+      activation_last_tile <= (activation_tile == queue_tiles[activation_pointer[0]] - 16'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr  <= 2'd0;
-      hd_ptr  <= 2'd0;
-      wp_ptr  <= 2'd0;
-      af_ptr  <= 2'd0;
-      af_tile <= 16'd0;
-      loaded  <= 2'b00;
+      write_pointer      <= 2'd0;
+      head_pointer       <= 2'd0;
+      weight_pointer     <= 2'd0;
+      activation_pointer <= 2'd0;
+      activation_tile    <= 16'd0;
+      loaded             <= 2'b00;
     end else begin
       if (enqueue)
-        wr_ptr <= wr_ptr + 2'd1;
+        write_pointer <= write_pointer + 2'd1;
       if (retire)
-        hd_ptr <= hd_ptr + 2'd1;
-      if (wl_closed)
-        wp_ptr <= wp_ptr + 2'd1;
+        head_pointer <= head_pointer + 2'd1;
+      if (weight_layer_closed)
+        weight_pointer <= weight_pointer + 2'd1;
       if (tile_open) begin
-        if (af_last_tile) begin
-          af_tile <= 16'd0;
-          af_ptr  <= af_ptr + 2'd1;
+        if (activation_last_tile) begin
+          activation_tile    <= 16'd0;
+          activation_pointer <= activation_pointer + 2'd1;
         end else begin
-          af_tile <= af_tile + 16'd1;
+          activation_tile <= activation_tile + 16'd1;
         end
       end
       for (int e = 0; e < 2; e++) begin
-        if (wl_loaded && wl_loaded_set == e[0])
+        if (weight_layer_loaded && weight_loaded_set == e[0])
           loaded[e] <= 1'b1;
-        else if (retire && rn_slot == e[0])
+        else if (retire && pass_entry == e[0])
           loaded[e] <= 1'b0;
       end
     end
@@ -200,99 +201,99 @@ module sequencer #(
 
   // ---------------------------------------------------------------------------
   // Activation buffers: filling (a tile assigned) and full (until its last read)
-  logic [1:0] bfill;
-  logic [1:0] bfull;
+  logic [1:0] buffer_filling;
+  logic [1:0] buffer_full;
 
-  assign rn_endnow   = rn_active & rn_lastpair & (rn_s == 3'd7);
-  assign retire      = rn_endnow & rn_lastpass;
+  assign pass_ends = pass_active & pass_in_last_pair & (pass_step == 3'd7);
+  assign retire    = pass_ends & pass_retires;
 
   // Next pass
-  logic [1:0]  nx_ptr;
-  logic [15:0] nx_tile;
-  logic        nx_h;
-  logic        nx_buf;
+  logic [1:0]  next_pointer;
+  logic [15:0] next_tile;
+  logic        next_phase;
+  logic        next_buffer;
   logic        preloaded;
-  logic        pl_active;
-  logic [2:0]  pl_cnt;
+  logic        preload_active;
+  logic [2:0]  preload_count;
 
-  logic        nx_slot;
-  logic [4:0]  nx_pairs;
-  logic        nx_known;
-  logic        nx_final;
-  logic        nx_clear;
-  logic        nx_drain;
-  logic        nx_last_tile;
-  logic [4:0]  nx_pa0;
-  logic [4:0]  nx_pairs_m1;
-  logic        act_ok;
+  logic        next_entry;
+  logic [4:0]  next_pairs;
+  logic        next_known;
+  logic        next_final;
+  logic        next_clear;
+  logic        next_drain;
+  logic        next_last_tile;
+  logic [4:0]  next_pair_base;
+  logic [4:0]  next_final_pair;
+  logic        activation_present;
   logic        start;
-  logic        pl_start;
+  logic        preload_start;
 
-  assign nx_slot      = nx_ptr[0];
-  assign nx_pairs     = q_pairs[nx_slot];
-  assign nx_known     = (nx_ptr != wr_ptr) & loaded[nx_slot];
-  assign nx_final     = ~q_dense[nx_slot] | nx_h;
-  assign nx_clear     = q_clear[nx_slot] & ~nx_h;
-  assign nx_pa0       = nx_h ? nx_pairs : 5'd0;
-  assign nx_pairs_m1  = nx_pairs - 5'd1;
+  assign next_entry      = next_pointer[0];
+  assign next_pairs      = queue_pairs[next_entry];
+  assign next_known      = (next_pointer != write_pointer) & loaded[next_entry];
+  assign next_final      = ~queue_dense[next_entry] | next_phase;
+  assign next_clear      = queue_clear[next_entry] & ~next_phase;
+  assign next_pair_base  = next_phase ? next_pairs : 5'd0;
+  assign next_final_pair = next_pairs - 5'd1;
 
   // The phase-1 pass of a dense tile reads the buffer that phase 0 read
-  assign act_ok   = nx_h | bfull[nx_buf] | (tile_done & (tile_done_buf == nx_buf));
-  assign start    = preloaded & act_ok & (~nx_drain | room8) & (~rn_active | rn_endnow);
-  assign pl_start = ~pl_active & ~preloaded & nx_known & (~rn_active | rn_endnow);
-  assign reserve8 = start & nx_drain;
+  assign activation_present = next_phase | buffer_full[next_buffer] | (tile_done & (tile_done_buffer == next_buffer));
+  assign start              = preloaded & activation_present & (~next_drain | room8) & (~pass_active | pass_ends);
+  assign preload_start      = ~preload_active & ~preloaded & next_known & (~pass_active | pass_ends);
+  assign reserve8           = start & next_drain;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rn_active   <= 1'b0;
-      rn_j        <= 5'd0;
-      rn_s        <= 3'd0;
-      rn_jlast    <= 5'd0;
-      rn_lastpair <= 1'b0;
-      rn_buf      <= 1'b0;
-      rn_slot     <= 1'b0;
-      rn_clear    <= 1'b0;
-      rn_drain    <= 1'b0;
-      rn_final    <= 1'b0;
-      rn_lastpass <= 1'b0;
-      wpa         <= 5'd0;
-      nx_ptr      <= 2'd0;
-      nx_tile     <= 16'd0;
-      nx_h        <= 1'b0;
-      nx_buf      <= 1'b0;
+      pass_active       <= 1'b0;
+      pass_pair         <= 5'd0;
+      pass_step         <= 3'd0;
+      pass_final_pair   <= 5'd0;
+      pass_in_last_pair <= 1'b0;
+      pass_buffer       <= 1'b0;
+      pass_entry        <= 1'b0;
+      pass_clear        <= 1'b0;
+      pass_drain        <= 1'b0;
+      pass_final        <= 1'b0;
+      pass_retires      <= 1'b0;
+      weight_pair       <= 5'd0;
+      next_pointer      <= 2'd0;
+      next_tile         <= 16'd0;
+      next_phase        <= 1'b0;
+      next_buffer       <= 1'b0;
     end else if (start) begin
-      rn_active   <= 1'b1;
-      rn_j        <= 5'd0;
-      rn_s        <= 3'd0;
-      rn_jlast    <= nx_pairs_m1;
-      rn_lastpair <= (nx_pairs_m1 == 5'd0);
-      rn_buf      <= nx_buf;
-      rn_slot     <= nx_slot;
-      rn_clear    <= nx_clear;
-      rn_drain    <= nx_drain;
-      rn_final    <= nx_final;
-      rn_lastpass <= nx_final & nx_last_tile;
-      wpa         <= nx_pa0 + 5'd1;
-      if (!nx_final) begin
-        nx_h <= 1'b1;
+      pass_active       <= 1'b1;
+      pass_pair         <= 5'd0;
+      pass_step         <= 3'd0;
+      pass_final_pair   <= next_final_pair;
+      pass_in_last_pair <= (next_final_pair == 5'd0);
+      pass_buffer       <= next_buffer;
+      pass_entry        <= next_entry;
+      pass_clear        <= next_clear;
+      pass_drain        <= next_drain;
+      pass_final        <= next_final;
+      pass_retires      <= next_final & next_last_tile;
+      weight_pair       <= next_pair_base + 5'd1;
+      if (!next_final) begin
+        next_phase <= 1'b1;
       end else begin
-        nx_h   <= 1'b0;
-        nx_buf <= ~nx_buf;
-        if (nx_last_tile) begin
-          nx_tile <= 16'd0;
-          nx_ptr  <= nx_ptr + 2'd1;
+        next_phase  <= 1'b0;
+        next_buffer <= ~next_buffer;
+        if (next_last_tile) begin
+          next_tile    <= 16'd0;
+          next_pointer <= next_pointer + 2'd1;
         end else begin
-          nx_tile <= nx_tile + 16'd1;
+          next_tile <= next_tile + 16'd1;
         end
       end
-    end else if (rn_active) begin
-      if (rn_endnow)
-        rn_active <= 1'b0;
-      rn_s <= rn_s + 3'd1;
-      if (rn_s == 3'd7) begin
-        rn_j        <= rn_j + 5'd1;
-        wpa         <= wpa + 5'd1;
-        rn_lastpair <= (rn_j + 5'd1 == rn_jlast);
+    end else if (pass_active) begin
+      if (pass_ends)
+        pass_active <= 1'b0;
+      pass_step <= pass_step + 3'd1;
+      if (pass_step == 3'd7) begin
+        pass_pair         <= pass_pair + 5'd1;
+        weight_pair       <= weight_pair + 5'd1;
+        pass_in_last_pair <= (pass_pair + 5'd1 == pass_final_pair);
       end
     end
   end
@@ -303,11 +304,11 @@ module sequencer #(
   // loaded)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nx_last_tile <= 1'b0;
-      nx_drain     <= 1'b0;
+      next_last_tile <= 1'b0;
+      next_drain     <= 1'b0;
     end else begin
-      nx_last_tile <= (nx_tile == q_tlast[nx_slot]);
-      nx_drain     <= q_drain[nx_slot] & nx_final;
+      next_last_tile <= (next_tile == queue_tile_last[next_entry]);
+      next_drain     <= queue_drain[next_entry] & next_final;
     end
   end
 
@@ -315,47 +316,47 @@ module sequencer #(
   // next pass is known at its start, else in eight cycles of its own
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      preloaded <= 1'b0;
-      pl_active <= 1'b0;
-      pl_cnt    <= 3'd0;
+      preloaded      <= 1'b0;
+      preload_active <= 1'b0;
+      preload_count  <= 3'd0;
     end else begin
       if (start)
         preloaded <= 1'b0;
-      else if (rn_active && rn_lastpair && rn_s == 3'd0)
-        preloaded <= nx_known;
-      else if (pl_active && pl_cnt == 3'd7)
+      else if (pass_active && pass_in_last_pair && pass_step == 3'd0)
+        preloaded <= next_known;
+      else if (preload_active && preload_count == 3'd7)
         preloaded <= 1'b1;
 
-      if (pl_start) begin
-        pl_active <= 1'b1;
-        pl_cnt    <= 3'd0;
-      end else if (pl_active) begin
-        if (pl_cnt == 3'd7)
-          pl_active <= 1'b0;
-        pl_cnt <= pl_cnt + 3'd1;
+      if (preload_start) begin
+        preload_active <= 1'b1;
+        preload_count  <= 3'd0;
+      end else if (preload_active) begin
+        if (preload_count == 3'd7)
+          preload_active <= 1'b0;
+        preload_count <= preload_count + 3'd1;
       end
     end
   end
 
   // Buffer states
-  assign buf_avail[0] = ~bfill[0] & (~bfull[0] | (rn_active & ~rn_buf & rn_final & rn_lastpair & (rn_s >= 3'd6)));
-  assign buf_avail[1] = ~bfill[1] & (~bfull[1] | (rn_active &  rn_buf & rn_final & rn_lastpair & (rn_s >= 3'd6)));
+  assign buffer_available[0] = ~buffer_filling[0] & (~buffer_full[0] | (pass_active & ~pass_buffer & pass_final & pass_in_last_pair & (pass_step >= 3'd6)));
+  assign buffer_available[1] = ~buffer_filling[1] & (~buffer_full[1] | (pass_active &  pass_buffer & pass_final & pass_in_last_pair & (pass_step >= 3'd6)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bfill <= 2'b00;
-      bfull <= 2'b00;
+      buffer_filling <= 2'b00;
+      buffer_full    <= 2'b00;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (tile_open && tile_open_buf == b[0])
-          bfill[b] <= 1'b1;
-        else if (tile_done && tile_done_buf == b[0])
-          bfill[b] <= 1'b0;
+        if (tile_open && tile_open_buffer == b[0])
+          buffer_filling[b] <= 1'b1;
+        else if (tile_done && tile_done_buffer == b[0])
+          buffer_filling[b] <= 1'b0;
 
-        if (tile_done && tile_done_buf == b[0])
-          bfull[b] <= 1'b1;
-        else if (rn_endnow && rn_final && rn_buf == b[0])
-          bfull[b] <= 1'b0;
+        if (tile_done && tile_done_buffer == b[0])
+          buffer_full[b] <= 1'b1;
+        else if (pass_ends && pass_final && pass_buffer == b[0])
+          buffer_full[b] <= 1'b0;
       end
     end
   end
@@ -370,50 +371,50 @@ module sequencer #(
 
   // ---------------------------------------------------------------------------
   // SRAM reads and strobes of this cycle
-  logic       own_rd;
-  logic       pre_rd;
-  logic [2:0] w_slot;
-  logic       w_used;
+  logic       own_read;
+  logic       overlap_read;
+  logic [2:0] weight_slot;
+  logic       weight_slot_used;
 
-  assign own_rd = rn_active & ~rn_lastpair;
-  assign pre_rd = rn_active & rn_lastpair & ((rn_s == 3'd0) ? nx_known : preloaded);
-  assign w_slot = pl_active ? pl_cnt : rn_s;
-  assign w_used = ({1'b0, w_slot} < 4'(SLOTS));
+  assign own_read         = pass_active & ~pass_in_last_pair;
+  assign overlap_read     = pass_active & pass_in_last_pair & ((pass_step == 3'd0) ? next_known : preloaded);
+  assign weight_slot      = preload_active ? preload_count : pass_step;
+  assign weight_slot_used = ({1'b0, weight_slot} < 4'(SLOTS));
 
-  assign a_rd_en   = rn_active;
-  assign a_rd_buf  = rn_buf;
-  assign a_rd_addr = {rn_j, rn_s};
+  assign activation_read_enable = pass_active;
+  assign activation_read_buffer = pass_buffer;
+  assign activation_read_addr   = {pass_pair, pass_step};
 
-  assign w_rd_en   = (own_rd | pre_rd | pl_active) & w_used;
-  assign w_rd_set  = own_rd ? rn_slot : nx_slot;
-  assign w_rd_addr = own_rd ? {wpa, rn_s} : {nx_pa0, w_slot};
+  assign weight_read_enable = (own_read | overlap_read | preload_active) & weight_slot_used;
+  assign weight_read_set    = own_read ? pass_entry : next_entry;
+  assign weight_read_addr   = own_read ? {weight_pair, pass_step} : {next_pair_base, weight_slot};
 
-  assign st_window_valid = rn_active;
-  assign st_window_swap  = rn_active & (rn_s == 3'd0);
-  assign st_accum_pixel  = rn_s;
-  assign st_accum_clear  = rn_active & rn_clear & (rn_j == 5'd0);
-  assign st_weight_valid = w_rd_en;
-  assign st_weight_pe    = w_slot;
+  assign strobe_window_valid = pass_active;
+  assign strobe_window_swap  = pass_active & (pass_step == 3'd0);
+  assign strobe_accum_pixel  = pass_step;
+  assign strobe_accum_clear  = pass_active & pass_clear & (pass_pair == 5'd0);
+  assign strobe_weight_valid = weight_read_enable;
+  assign strobe_weight_pe    = weight_slot;
 
   // Drain reads: pixel 0 in the last cycle of the pass, pixels 1 to 7 after it
-  logic       dr_active;
-  logic [2:0] dr_pix;
+  logic       drain_active;
+  logic [2:0] drain_pixel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dr_active <= 1'b0;
-      dr_pix    <= 3'd0;
-    end else if (rn_endnow && rn_drain) begin
-      dr_active <= 1'b1;
-      dr_pix    <= 3'd1;
-    end else if (dr_active) begin
-      if (dr_pix == 3'd7)
-        dr_active <= 1'b0;
-      dr_pix <= dr_pix + 3'd1;
+      drain_active <= 1'b0;
+      drain_pixel  <= 3'd0;
+    end else if (pass_ends && pass_drain) begin
+      drain_active <= 1'b1;
+      drain_pixel  <= 3'd1;
+    end else if (drain_active) begin
+      if (drain_pixel == 3'd7)
+        drain_active <= 1'b0;
+      drain_pixel <= drain_pixel + 3'd1;
     end
   end
 
-  assign st_drain_valid = (rn_endnow & rn_drain) | dr_active;
-  assign st_drain_pixel = dr_active ? dr_pix : 3'd0;
+  assign strobe_drain_valid = (pass_ends & pass_drain) | drain_active;
+  assign strobe_drain_pixel = drain_active ? drain_pixel : 3'd0;
 
 endmodule

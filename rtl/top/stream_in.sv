@@ -11,29 +11,29 @@
 // is stored with the beat. ready and out_valid are cleared by the compute
 // reset.
 module stream_in #(
-  parameter int W  = 256,
-  parameter int SW = 1
+  parameter int WIDTH      = 256,
+  parameter int SIDE_WIDTH = 1
 ) (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic          in_valid,
-  output logic          in_ready,
-  input  logic [W-1:0]  in_data,
-  input  logic [SW-1:0] in_side,
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [WIDTH-1:0]      in_data,
+  input  logic [SIDE_WIDTH-1:0] in_side,
 
-  input  logic          allow,
-  input  logic          out_pop,
-  output logic          fire,
-  output logic          out_valid,
-  output logic [W-1:0]  out_data,
-  output logic [SW-1:0] out_side
+  input  logic                  allow,
+  input  logic                  out_pop,
+  output logic                  fire,
+  output logic                  out_valid,
+  output logic [WIDTH-1:0]      out_data,
+  output logic [SIDE_WIDTH-1:0] out_side
 );
 
   logic ready_q;
   logic valid_q;
-  logic data_clk;
+  logic data_clock;
 
   assign fire     = in_valid & ready_q;
   assign in_ready = ready_q;
@@ -55,10 +55,10 @@ module stream_in #(
     .clk         (clk),
     .enable      (fire),
     .test_enable (scan_en),
-    .gated_clock (data_clk)
+    .gated_clock (data_clock)
   );
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge data_clock) begin
     out_data <= in_data;
     out_side <= in_side;
   end

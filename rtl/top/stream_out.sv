@@ -28,57 +28,57 @@ module stream_out (
   output logic [127:0] result_data
 );
 
-  logic         o_valid;
-  logic [127:0] o_data;
+  logic         output_valid;
+  logic [127:0] output_data;
   logic [127:0] skid [2];
-  logic [1:0]   s_count;
-  logic         s_wr;
-  logic         s_rd;
-  logic         o_free;
-  logic         s_any;
+  logic [1:0]   skid_count;
+  logic         skid_write;
+  logic         skid_read;
+  logic         output_free;
+  logic         skid_occupied;
   logic         push;
   logic         pop;
-  logic         o_clk;
+  logic         output_clock;
 
-  assign o_free = ~o_valid | result_ready;
-  assign s_any  = (s_count != 2'd0);
-  assign pop    = o_free & s_any;
-  assign push   = in_valid & ~(o_free & ~s_any);
+  assign output_free   = ~output_valid | result_ready;
+  assign skid_occupied = (skid_count != 2'd0);
+  assign pop           = output_free & skid_occupied;
+  assign push          = in_valid & ~(output_free & ~skid_occupied);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      o_valid <= 1'b0;
-      s_count <= 2'd0;
-      s_wr    <= 1'b0;
-      s_rd    <= 1'b0;
+      output_valid <= 1'b0;
+      skid_count   <= 2'd0;
+      skid_write   <= 1'b0;
+      skid_read    <= 1'b0;
     end else begin
-      if (o_free)
-        o_valid <= s_any | in_valid;
-      s_count <= s_count + (push ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
+      if (output_free)
+        output_valid <= skid_occupied | in_valid;
+      skid_count <= skid_count + (push ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
       if (push)
-        s_wr <= ~s_wr;
+        skid_write <= ~skid_write;
       if (pop)
-        s_rd <= ~s_rd;
+        skid_read <= ~skid_read;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid)
-      skid[s_wr] <= in_data;
+      skid[skid_write] <= in_data;
   end
 
   clock_gate u_o_gate (
     .clk         (clk),
-    .enable      (o_free),
+    .enable      (output_free),
     .test_enable (scan_en),
-    .gated_clock (o_clk)
+    .gated_clock (output_clock)
   );
 
-  always_ff @(posedge o_clk)
-    o_data <= s_any ? skid[s_rd] : in_data;
+  always_ff @(posedge output_clock)
+    output_data <= skid_occupied ? skid[skid_read] : in_data;
 
-  assign count        = o_valid + s_count;
-  assign result_valid = o_valid;
-  assign result_data  = o_data;
+  assign count        = output_valid + skid_count;
+  assign result_valid = output_valid;
+  assign result_data  = output_data;
 
 endmodule

@@ -1,15 +1,15 @@
 // Weight banks: sets A and B of four sram_256x128 each
 //
 // Port side. Weight beats are taken for the queued layers in queue order, one
-// a cycle while a layer waits for weights (wq_avail). Beat n of a layer goes
-// to bank n mod 4 at address n div 4 of the layer's set (wq_set). The set of a
-// queued layer is never in use by an earlier layer (the queue holds two layers
-// and they alternate sets), and the sequencer reads only sets whose layer is
-// loaded, so a write never waits.
+// a cycle while a layer waits for weights (weight_layer_waiting). Beat n of a
+// layer goes to bank n mod 4 at address n div 4 of the layer's set
+// (weight_layer_set). The set of a queued layer is never in use by an earlier
+// layer (the queue holds two layers and they alternate sets), and the
+// sequencer reads only sets whose layer is loaded, so a write never waits.
 //
 // Write side. The stream register feeds a write register in the band, which
-// writes the bank in the next cycle. wl_loaded marks the cycle in which the
-// layer's last beat is written.
+// writes the bank in the next cycle. weight_layer_loaded marks the cycle in
+// which the layer's last beat is written.
 //
 // Read side. The sequencer reads all four banks of one set in a cycle. The
 // words read in cycle S are in the central registers at the banks in cycle
@@ -22,102 +22,102 @@ module weight_banks (
   input  logic           fire,
   output logic           allow,
   output logic [11:0]    beat_side,
-  input  logic           h_valid,
-  input  logic [87:0]    h_data,
-  input  logic [11:0]    h_side,
-  output logic           h_pop,
+  input  logic           held_valid,
+  input  logic [87:0]    held_data,
+  input  logic [11:0]    held_side,
+  output logic           held_pop,
 
   // layer state from the sequencer
-  input  logic           wq_avail,
-  input  logic           wq_set,
-  input  logic [9:0]     wq_last,
-  output logic           wl_closed,
-  output logic           wl_loaded,
-  output logic           wl_loaded_set,
+  input  logic           weight_layer_waiting,
+  input  logic           weight_layer_set,
+  input  logic [9:0]     weight_last_beat,
+  output logic           weight_layer_closed,
+  output logic           weight_layer_loaded,
+  output logic           weight_loaded_set,
 
   // reads of the running pass and of the preload
-  input  logic           rd_en,
-  input  logic           rd_set,
-  input  logic [7:0]     rd_addr,
+  input  logic           read_enable,
+  input  logic           read_set,
+  input  logic [7:0]     read_addr,
   output logic [4*88-1:0] words
 );
 
   // ---------------------------------------------------------------------------
   // Port side
-  logic [9:0] wp_cnt;
+  logic [9:0] port_beat;
   logic       beat_last;
 
-  assign beat_last = (wp_cnt == wq_last);
-  assign wl_closed = fire & beat_last;
+  assign beat_last           = (port_beat == weight_last_beat);
+  assign weight_layer_closed = fire & beat_last;
   // After a layer's last beat, wait one cycle for the sequencer's next layer
-  assign allow     = wq_avail & ~wl_closed;
-  assign beat_side = {wq_set, wp_cnt, beat_last};
+  assign allow     = weight_layer_waiting & ~weight_layer_closed;
+  assign beat_side = {weight_layer_set, port_beat, beat_last};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      wp_cnt <= 10'd0;
-    else if (wl_closed)
-      wp_cnt <= 10'd0;
+      port_beat <= 10'd0;
+    else if (weight_layer_closed)
+      port_beat <= 10'd0;
     else if (fire)
-      wp_cnt <= wp_cnt + 10'd1;
+      port_beat <= port_beat + 10'd1;
   end
 
   // ---------------------------------------------------------------------------
   // Write register in the band
-  logic        ww_valid;
-  logic        ww_set;
-  logic [1:0]  ww_bank;
-  logic [7:0]  ww_addr;
-  logic        ww_last;
-  logic [87:0] ww_data;
+  logic        write_valid;
+  logic        write_set;
+  logic [1:0]  write_bank;
+  logic [7:0]  write_addr;
+  logic        write_last;
+  logic [87:0] write_data;
 
-  assign h_pop = h_valid;
+  assign held_pop = held_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ww_valid <= 1'b0;
+      write_valid <= 1'b0;
     else
-      ww_valid <= h_valid;
+      write_valid <= held_valid;
   end
 
   always_ff @(posedge clk) begin
-    {ww_set, ww_addr, ww_bank, ww_last} <= h_side;
-    ww_data <= h_data;
+    {write_set, write_addr, write_bank, write_last} <= held_side;
+    write_data <= held_data;
   end
 
-  assign wl_loaded     = ww_valid & ww_last;
-  assign wl_loaded_set = ww_set;
+  assign weight_layer_loaded = write_valid & write_last;
+  assign weight_loaded_set   = write_set;
 
   // ---------------------------------------------------------------------------
   // Banks and central read registers
-  logic rd_set_q;
+  logic read_set_q;
 
   always_ff @(posedge clk)
-    rd_set_q <= rd_set;
+    read_set_q <= read_set;
 
   for (genvar c = 0; c < 4; c++) begin : g_bank
-    logic [127:0] rdata [2];
+    logic [127:0] read_data [2];
     logic [87:0]  word_q;
 
     for (genvar s = 0; s < 2; s++) begin : g_set
-      logic wr;
-      logic rd;
+      logic bank_write;
+      logic bank_read;
 
-      assign wr = ww_valid & (ww_set == s[0]) & (ww_bank == c[1:0]);
-      assign rd = rd_en & (rd_set == s[0]);
+      assign bank_write = write_valid & (write_set == s[0]) & (write_bank == c[1:0]);
+      assign bank_read  = read_enable & (read_set == s[0]);
 
       sram_256x128 u_sram (
         .clk   (clk),
-        .ce    (wr | rd),
-        .we    (wr),
-        .addr  (wr ? ww_addr : rd_addr),
-        .wdata ({40'd0, ww_data}),
-        .rdata (rdata[s])
+        .ce    (bank_write | bank_read),
+        .we    (bank_write),
+        .addr  (bank_write ? write_addr : read_addr),
+        .wdata ({40'd0, write_data}),
+        .rdata (read_data[s])
       );
     end
 
     always_ff @(posedge clk)
-      word_q <= rd_set_q ? rdata[1][87:0] : rdata[0][87:0];
+      word_q <= read_set_q ? read_data[1][87:0] : read_data[0][87:0];
 
     assign words[88*c +: 88] = word_q;
   end
