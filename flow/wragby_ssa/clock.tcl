@@ -90,10 +90,30 @@ foreach entry $sram_pins {
         }
     }
     if {$best eq ""} { error "clock: no register leaf for [[$pin getInst] getName]" }
-    $pin connect $best
-    puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+
+    # drive the SRAM's clock pin from a buffer of its own
+    # The pin loads 25 fF, as much as 50 flops, and two on a leaf of 20 flops took its slew to 195 ps at SS.
+    set sram [$pin getInst]
+    set index [lsearch -exact $sram_pins $entry]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] "sram_clock_buffer_$index"]
+    set outline [$sram getBBox]
+    set gap [expr {round(2 * $macro_halo * $dbu)}]
+    if {$x < ([$outline xMin] + [$outline xMax]) / 2} {
+        set buffer_x [expr {[$outline xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + $gap}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    set sram_net [odb::dbNet_create $block "sram_clk_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    puts [format "clock: %s buffered from %s, %.1f um from its driver" [$sram getName] [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # time the ports against the tree
 set ::clock_tree_built 1
