@@ -253,11 +253,9 @@ $(top_dir)/final.gds: $(top_dir)/gds.hash
 top-gds: $(top_dir)/final.gds
 
 # top equivalence
-# The tiles are boxes on both sides, each proved by tile-equiv. The chains pass through the tiles' scan
-# inputs, which the RTL ties off, so a copy of the netlist ties them back; with scan_en held at 0 the tiles
-# never read them.
+# The tiles are boxes on both sides, each proved by tile-equiv.
 top-equiv: $(top_dir)/route.def
-	EQUIV_SCAN=1 EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOX=ssa_tile EQUIV_TIE="ssa_tile.scan_in=2'b00" \
+	EQUIV_SCAN=1 EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOX=ssa_tile \
 		EQUIV_MACRO_LIBS="$(filter-out %ssa_tile_ss.lib,$(top_macro_libs))" \
 		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/route.v,$(top_dir)/stages,$(top_files))
 

@@ -1,6 +1,6 @@
 # Checks beyond sign-off
 
-.PHONY: checks scan-sim reset-sim flat-timing layout-figures
+.PHONY: checks scan-sim reset-sim flat-timing layout-figures metal-width
 
 checks_dir := build/checks
 
@@ -50,13 +50,20 @@ flat-timing:
 	python3 scripts/flat_timing.py --timer "$(LAYOUT_SESSION)" --data $(FLAT_DATA) --tile-signoff $(TILE_SIGNOFF) \
 		--top-signoff $(TOP_SIGNOFF) --out $(checks_dir)/flat_timing
 
+metal-width:
+	@mkdir -p $(checks_dir)/metal_width
+	$(PYTHON_EXE) scripts/metal_width.py build/ssa_tile/final.gds --top ssa_tile --threads $(check_threads) \
+		--report $(checks_dir)/metal_width/ssa_tile.txt
+	$(PYTHON_EXE) scripts/metal_width.py build/wragby_ssa/final.gds --top wragby_ssa --threads $(check_threads) \
+		--report $(checks_dir)/metal_width/wragby_ssa.txt
+
 layout-figures:
 	python3 scripts/layout_figures.py --layout "$(LAYOUT_SESSION)" --stage $(LAYOUT_STAGE) --out $(checks_dir)/layout_figures
 
 # every check, each run even if another fails
 checks:
 	@failed=""; \
-	for check in scan-sim reset-sim flat-timing layout-figures; do \
+	for check in scan-sim reset-sim flat-timing layout-figures metal-width; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL ($${failed# })"; exit 1; fi; \

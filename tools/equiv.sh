@@ -44,30 +44,6 @@ PY
     echo "equivalence: scan_out taken off, scan_en held at 0"
 fi
 
-# tie block pins back as the RTL ties them
-# EQUIV_TIE lists MODULE.PIN=VALUE. The chains pass through the hardened blocks' scan inputs, which the RTL
-# ties off; with scan_en held at 0 the blocks never read them, which each block's own proof covers.
-for tie in ${EQUIV_TIE:-}; do
-    python3 - "$work/in/net.v" "$tie" <<'PY'
-import re, sys
-path, tie = sys.argv[1], sys.argv[2]
-target, value = tie.split("=")
-module, pin = target.split(".")
-text = open(path).read()
-count = 0
-def retie(match):
-    global count
-    body, found = re.subn(r"\." + pin + r"\((\{[^}]*\}|[^()]*)\)", f".{pin}({value})", match.group(0))
-    count += found
-    return body
-text = re.sub(r"^\s*" + module + r"\s+\S+\s*\(.*?\);", retie, text, flags=re.MULTILINE | re.DOTALL)
-if not count:
-    sys.exit(f"equivalence: no {module} instance with pin {pin}")
-open(path, "w").write(text)
-print(f"equivalence: {pin} of {count} {module} instances tied to {value}")
-PY
-done
-
 hints=""
 for folder in $stages; do
     name=stages_$(basename "$(dirname "$folder")")
