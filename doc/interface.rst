@@ -24,7 +24,7 @@ Port                Dir    Width  Description
 ``scan_out``        out    9      scan chain outputs
 ==================  =====  =====  ===========================================================
 
-Both resets may be asserted asynchronously and must be released synchronously to their own clock. Each must stay low for as long as :doc:`specification` requires under "Clocks, resets and crossings". Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
+Both resets may be asserted asynchronously and must be released synchronously to their own clock. Until the compute domain has entered reset, two or three ``clk`` edges after ``rst_n`` falls, the stream handshake outputs hold their power-up state and must be ignored. Each must stay low for as long as :doc:`specification` requires under "Clocks, resets and crossings". Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
 
 Activation stream (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

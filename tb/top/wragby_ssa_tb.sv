@@ -197,9 +197,12 @@ module wragby_ssa_tb;
                        cycle, activation_ready, weight_ready, result_valid));
     end
 
-    weight_taken = weight_valid && weight_ready === 1'b1;
-    activation_taken = activation_valid && activation_ready === 1'b1;
-    result_taken = result_valid === 1'b1 && result_ready;
+    // Count handshakes only once the domain has first been reset
+    // Before the third edge after rst_n falls, the outputs hold the registers' start state, which the
+    // interface leaves undefined, and a gate-level run from a random or all-ones start shows it.
+    weight_taken = compute_checks && weight_valid && weight_ready === 1'b1;
+    activation_taken = compute_checks && activation_valid && activation_ready === 1'b1;
+    result_taken = compute_checks && result_valid === 1'b1 && result_ready;
 
     // result stream rules
     if (result_waiting && rst_n === 1'b1 && (reset_first_high < 0 || cycle > reset_first_high + 1)) begin
@@ -209,7 +212,7 @@ module wragby_ssa_tb;
     end
     result_waiting = result_valid === 1'b1 && !result_ready && rst_n === 1'b1;
     result_held = result_data;
-    if (result_valid === 1'b1 && offered_since < 0) offered_since = cycle;
+    if (compute_checks && result_valid === 1'b1 && offered_since < 0) offered_since = cycle;
 
     if (result_taken) begin
       result_beats_taken++;
