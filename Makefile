@@ -5,7 +5,7 @@ SHELL := bash
 .PHONY: FORCE all ci signoff clean \
 	tile-synth tile-floorplan tile-place tile-clock tile-groute tile-route tile-eco tile-final tile-gds tile-abstract tile-picture tile-sim tile-equiv \
 	top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-gds top-picture top-sim \
-	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff
+	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff signoff-tile
 
 include tools/tools.mk
 include tools/checks.mk
@@ -300,34 +300,35 @@ ci-layout:
 	$(MAKE) tile-equiv top-equiv
 	$(MAKE) ci-floorplan ci-early
 
-# full sign-off, one level at a time
-# Each level is built to GDS, ECO included, and judged; the top's levels check reads the tile's run.
+# full sign-off
+# Each level is built to GDS, ECO included, and judged. The tile is judged while the top is built from its
+# views, and the top's run comes after the tile's, since its levels and power checks read the tile's run.
+# Every step runs even if an earlier judgement fails, and the target fails at the end if any did.
+# SIGNOFF_ARGS passes options such as --record or --release to both runs.
+SIGNOFF_ARGS ?=
+signoff_top_threads := 8
+
 signoff:
 	$(MAKE) tile-gds tile-abstract
-	signoff run signoff/ssa_tile.toml -j $(THREADS) --out build/signoff/ssa_tile
-	$(MAKE) top-gds
-	signoff run signoff/wragby_ssa.toml -j $(THREADS) --out build/signoff/wragby_ssa
-	$(MAKE) checks
+	@failed=""; \
+	$(MAKE) --no-print-directory -j2 signoff-tile top-gds || failed="$$failed ssa_tile"; \
+	[ -f $(top_dir)/final.gds ] || { echo "signoff: no GDS of wragby_ssa"; exit 1; }; \
+	signoff run signoff/wragby_ssa.toml -j $(signoff_top_threads) $(SIGNOFF_ARGS) --out build/signoff/wragby_ssa \
+		|| failed="$$failed wragby_ssa"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	for level in ssa_tile wragby_ssa; do \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			build/signoff/$$level/report.json 2>/dev/null); \
+		echo "signoff: $$level ${verdict:-no verdict}"; \
+		[ "$$verdict" = PASS ] || case "$$failed" in *$$level*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed# })"; exit 1; fi; \
+	echo "signoff: PASS"
 
-# hand-off views
-# The top's abstract and timing views are written like the tile's, one corner a session. The parasitics
-# are those that the sign-off run extracted, so make signoff comes first.
-handoff_dir := build/handoff
-handoff: tile-gds tile-abstract top-gds
-	@echo "views: wragby_ssa"
-	@mkdir -p $(top_dir)/views
-	$(call pnr_stage,wragby_ssa,$(top_dir),abstract,flow/lib/abstract.tcl)
-	for corner in SS TT FF; do \
-		FLOW_CORNER=$$corner $(call pnr_stage,wragby_ssa,$(top_dir),abstract_$$corner,flow/lib/timing_view.tcl); \
-	done
-	@for level in ssa_tile wragby_ssa; do \
-		out=$(handoff_dir)/$$level; mkdir -p $$out; \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/views/$$level.lef build/$$level/views/$$level*.lib $$out/ || exit 1; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$out/ || exit 1; \
-		ls build/signoff/$$level/parasitics/*.spef > /dev/null 2>&1 || { echo "handoff: no parasitics of $$level, run make signoff first"; exit 1; }; \
-		cp build/signoff/$$level/parasitics/*.spef $$out/ || exit 1; \
-		echo "handoff: $$level in $$out"; \
-	done
+signoff-tile:
+	signoff run signoff/ssa_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/ssa_tile
+
+include handoff.mk
 
 clean:
 	rm -rf build/*

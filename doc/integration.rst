@@ -1,63 +1,138 @@
 Integration notes
 =================
 
-Wragby-SSA is delivered as one hard macro, ``wragby_ssa``, that contains eight copies of the hardened tile ``ssa_tile``. You place one macro in each compute cluster, with its north edge against the cluster's L2 slice and its south edge towards the cluster controller. Its ports and registers are in :doc:`interface`, and its design in :doc:`specification`.
+Wragby-SSA is delivered as one hard macro, ``wragby_ssa``, of 408.132 x 255.420 um. It contains eight copies of the hardened tile ``ssa_tile`` and fourteen SRAM macros. You place one macro in each compute cluster, with its north edge against the cluster's L2 slice and its south edge towards the cluster's fabric. Its ports and registers are in :doc:`interface`, and its design and budgets in :doc:`specification`.
 
-Views
------
+Figures marked *measured at the final sign-off* come from the last sign-off run of the top and are not yet in this document.
 
-``make handoff`` builds every view of both levels from the repository into ``build/handoff/``. Nothing in the list below is committed, because each is rebuilt from the RTL, the constraints and the flow.
+Pins
+----
 
-==================  ==========================================================================
-View                Contents
-==================  ==========================================================================
-GDS                 the merged layout, with the tiles' layouts in it; the kit's SRAMs have no layout and stay empty cells
-LEF                 the abstract, with pins, obstructions and the supply straps
-Liberty             timing views at SS, TT and FF, each written in a session of its own
-netlist             the routed Verilog netlist, scan chains stitched
-SPEF                parasitics of the routed layout at each corner
-SDC                 constraints for each mode (``func`` and ``shift``)
-==================  ==========================================================================
+Every signal pin is on M7 and is 0.032 um wide. Each group keeps its bits in order, and the LEF abstract gives every pin's exact rectangle.
 
-The SRAMs have a typical timing view only, so every path through them carries an extra 10% derate, and figures that rest on them are estimates.
+=====  ===============================================================  ===========================================
+Edge   Ports, west to east                                              Place
+=====  ===============================================================  ===========================================
+north  ``weight_*`` (130), ``activation_*`` (258), ``result_*`` (130)   over the middle of the band, within
+                                                                        x = 162.6 to 245.5 um
+south  AHB-Lite: ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,           ending 1 um west of ``clk``
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hready``, ``ahb_hwdata``,
+       ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (86)
+south  ``clk``, a pin of 0.032 x 0.512 um                               the middle of the edge
+south  ``hclk``, ``hresetn``, ``rst_n``, ``scan_en``, ``test_mode``,    starting 1 um east of ``clk``
+       ``scan_in``, ``scan_out`` (23)
+=====  ===============================================================  ===========================================
 
-Edges and pins
---------------
+The macro routes its signals on M1 to M7 and its power mesh on M5 to M9. The abstract closes M1 to M9 over the whole outline, so you route nothing across the macro.
 
-The activation, weight and result streams (518 pins) are on the north edge, above the middle of the macro, on M6 and M7. The AHB-Lite port, ``clk``, ``hclk``, both resets and the scan ports are on the south edge, with ``clk`` at its middle. Signals inside the macro use M1 to M7. M8 and M9 carry the power mesh, and you connect the cluster's supply bumps to the M9 straps.
+Supply
+------
 
-Clocks and resets
------------------
+The supply pins are the M9 straps, which run north to south over the whole height (y = 2.151 to 253.269 um). The M8 straps run east to west beneath them and are part of the macro's mesh, not pins. Every strap is 1.6 um wide.
 
-``clk`` runs at 1.4 GHz and ``hclk`` at 800 MHz, asynchronous to each other. Every path between them is bounded inside the macro, so you need no constraint between them at the cluster level beyond declaring them asynchronous. The specification allows an insertion delay from ``clk`` to any flip-flop of 650 ps, with 120 ps of skew, which is the figure that the L2 slice and the router balance to. The measured figures are in the README.
+=====  =============================  =============================  =============================
+Layer  VDD centres (um)               VSS centres (um)               Pitch
+=====  =============================  =============================  =============================
+M9     x = 28.76 + 43.2 k, k = 0-8    x = 7.16 + 43.2 k, k = 0-9     21.6 um, VDD and VSS in turn
+M8     y = 17.96 + 21.6 k, k = 0-10   y = 7.16 + 21.6 k, k = 0-11    10.8 um, VDD and VSS in turn
+=====  =============================  =============================  =============================
 
-Both resets can be asserted asynchronously and must be released synchronously to their own clock. ``rst_n`` must be low for at least four ``clk`` cycles. A reset of one domain leaves the other running, as the interface document describes.
+Your cluster grid must meet the M9 straps with its supply bumps. Sign-off feeds the macro from 16 um bumps on a 21.6 um grid, one column over each M9 strap of its net: 9 columns of VDD and 10 of VSS, with 12 bumps in each column at y = 8.91 + 21.6 k um. Each bump feeds its strap at three points 6 um apart. These feed points are the sources of the static IR drop in ``signoff/wragby_ssa.toml`` (``[power]``), and the strap positions follow from ``mesh_pitch`` in ``flow/wragby_ssa/setup.tcl`` and the mesh in ``flow/wragby_ssa/floorplan.tcl``. If your bumps stand elsewhere or are fewer, the drop inside the macro grows beyond sign-off's figure.
+
+Clocks
+------
+
+``clk`` (714 ps) clocks the streams, the tiles and the SRAMs. ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
+
+The L2 slice and the router balance their clocks to the macro's insertion delay, from the ``clk`` pin to the registers behind the ports. The spread of those registers' arrivals is the skew that you must allow for on the stream paths. Both come from ``make handoff``, which measures the rising arrival at every flip-flop of the top, midway between early and late, on the sign-off parasitics and with no driver outside the pin (``flow/lib/handoff_timing.tcl``, files ``wragby_ssa_clock_ss.txt``, ``_tt`` and ``_ff``).
+
+======  ======================================  ======================================  ===========================
+Corner  ``clk``, port registers: mean (range)   ``clk``, every flip-flop of the top     ``hclk``, port registers
+======  ======================================  ======================================  ===========================
+SS      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
+TT      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
+FF      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
+======  ======================================  ======================================  ===========================
+
+The insertion to every flip-flop with the tiles included, against the specification's budget (section *Budgets*), is measured by ``make flat-timing`` (``scripts/flat_timing.py``) at SS and FF: measured at the final sign-off.
 
 Port timing
 -----------
 
-=====================  ============  ============================================
-Ports                  Clock         Budget outside the macro
-=====================  ============  ============================================
-``activation_*``       ``clk``       inputs valid 375 ps after the clock edge
-``weight_*``           ``clk``       inputs valid 375 ps after the clock edge
-``result_*``           ``clk``       outputs needed 333 ps before the clock edge
-``ahb_*``              ``hclk``      690 ps in and out
-=====================  ============  ============================================
+The budgets outside the macro are those of its functional SDC. A driver like ``BUFx4_ASAP7_75t_L`` and a load of 8 fF are assumed at every port.
 
-The budgets count from the mean clock arrival at the macro's port registers.
+=========================================  ============  =================================================
+Ports                                      Clock         Budget outside the macro
+=========================================  ============  =================================================
+``activation_*``, ``weight_*`` inputs,     ``clk``       inputs valid 375 ps after the edge
+``result_ready``
+``activation_ready``, ``weight_ready``,    ``clk``       outputs needed 333 ps before the edge
+``result_valid``, ``result_data``
+``scan_in[0]`` to ``[7]``, ``scan_en``,    ``clk``       71 ps each way
+``test_mode``, ``scan_out[0]`` to ``[7]``
+``ahb_*``, ``hresetn``                     ``hclk``      690 ps each way
+``scan_in[8]``, ``scan_out[8]``            ``hclk``      125 ps each way
+``rst_n``                                  none          asynchronous, at most 714 ps to its synchronizers
+=========================================  ============  =================================================
 
-Throughput
-----------
+In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS on the sign-off parasitics, which the SDC names (``-reference_pin``). With the Liberty view you count them from the ``clk`` pin instead, later by that mean (the middle column of the table above).
 
-The engine keeps one sparse output tile of K = 256 every 128 cycles only if the L2 slice offers an activation beat at least every other cycle. Each cycle in which a word is missing costs one cycle of the engine. Results leave at 64 beats an output tile, half the rate that the result stream can carry.
+Resets
+------
 
-Test
+Both resets are active low. You may assert each asynchronously, and you must release each synchronously to its own clock with that clock running. ``rst_n`` enters a two-stage synchronizer on ``clk``, so the compute domain enters reset two or three ``clk`` edges after ``rst_n`` falls and leaves it two edges after it rises. The tiles take their reset from the top's distribution registers a few cycles later. ``hresetn`` reaches the AHB-Lite slave with no added stage, so a transfer in the first ``hclk`` cycle after its release is served. In test mode the ``rst_n`` synchronizer is bypassed.
+
+The minimum length of each reset is given in the specification (section *Clocks, resets and crossings*). The domains may be reset in either order and either one alone, as the interface document describes (section *Resets of one domain*). After ``rst_n`` is released, ``STATUS.in_reset`` reads 0 once the release has crossed to ``hclk``, and commands are accepted from then on.
+
+Scan
 ----
 
-Scan shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 7 are on ``clk`` and pass through tile 0 to tile 7 in turn. Chain 8 is on ``hclk``. Every chain inverts an even or odd number of times, which the scan shift simulation measures and reports for each chain.
+The macro has nine scan chains of mux-D flip-flops. Hold ``test_mode`` at 1 and ``scan_en`` at 1 through the shift, with ``clk`` and ``hclk`` at 10 ns. ``test_mode`` opens every clock gate and bypasses the reset synchronizer. In functional mode both are 0.
+
+=======  ========  ================================================================  ==================================
+Chain    Clock     Path from ``scan_in[k]`` to ``scan_out[k]``                       Flip-flops
+=======  ========  ================================================================  ==================================
+0 to 7   ``clk``   chain 0 of tile k, chain 1 of tile k, then the top's own          2 x 2,628 in the tile; in all,
+                   flip-flops near tile k                                            measured at the final sign-off
+8        ``hclk``  the top's own ``hclk`` flip-flops                                 measured at the final sign-off
+=======  ========  ================================================================  ==================================
+
+Each flip-flop of a chain drives the next from its inverting output, so a chain inverts once for each flip-flop that it holds. ``make scan-sim`` (``scripts/scan_sim.py``) traces every chain in the final netlist, reports its length and polarity, and shifts a pattern through it.
+
+Views
+-----
+
+You build every view with ``make signoff`` and then ``make handoff``, which writes them to ``build/handoff/LEVEL/`` for both ``wragby_ssa`` and ``ssa_tile`` and ends by reading them all back (``make handoff-check``). ``make handoff-views`` writes them without the check.
+
+==========================================  ========================================================================
+File                                        Contents
+==========================================  ========================================================================
+``LEVEL.gds``                               the final layout; the top's holds the tiles' layouts, and the SRAMs stay empty cells
+``LEVEL.lef``                               the abstract: signal pins, supply pins, and every layer the level uses closed
+``LEVEL_ss.lib``, ``_tt``, ``_ff``          timing views, each written in a session of its own on the sign-off parasitics
+``LEVEL.v``                                 the final netlist, with the scan chains and the physical cells
+``LEVEL_ss.spef``, ``_tt``, ``_ff``         the sign-off run's parasitics; the kit has one set of wire values, so the three agree
+``LEVEL.func.sdc``, ``.shift.sdc``          the constraints of each mode, written out with the reference registers named
+``LEVEL_clock_ss.txt``, ``_tt``, ``_ff``    the clock arrival at the level's flip-flops at each corner
+==========================================  ========================================================================
+
+To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one corner. The top's views time the tiles by the tile's hand-off views, which rest on the same sign-off parasitics. The view's setup and hold checks carry the macro's on-chip variation already, and its delay arcs take yours like any cell's, so apply the same derates (5% on cells and nets) as the macro's SDC. The view gives each input pin its whole wire inside the macro as one lumped load, so a weak driver on a long port wire, such as the one from the ``clk`` pin to the band, is timed faster than flat timing finds it. ``make handoff-check`` compares this use, with the SDC's drivers, against flat timing at SS and fails beyond 10 ps on any port group.
+
+To time the macro flat, read ``wragby_ssa.v`` and ``ssa_tile.v``, link ``wragby_ssa``, read ``wragby_ssa.func.sdc``, then ``wragby_ssa_CORNER.spef`` and, for each tile instance ``u_tile_0`` to ``u_tile_7``, ``ssa_tile_CORNER.spef`` with ``read_spef -path``. The SRAMs are timed by the kit's Liberty in both ways.
+
+The SRAMs have a typical Liberty view only, so every path through them carries an extra 10% derate at every corner, and every figure that rests on them (SRAM paths, power and IR drop) is an estimate.
 
 Power
 -----
 
-The specification allows a static IR drop of 2.5% of the supply in the top's own grid and 0.5% in each tile, 3% in all. The measured figures, and whether they are met, are in the README. It is computed with every SRAM at its Liberty's internal power plus 3 mW, which is an upper bound of the requirement's 3 mW a macro. The supply bumps are taken on a 21.6 um grid, one column over each M9 strap, with VDD and VSS columns in turn.
+The macro's power at the sustained workload (the bench run ``test=workload``, one sparse output tile of K = 256 every 128 cycles) is measured at the final sign-off. The figure is sign-off's ``power_mw`` of the top at TT, with the parasitics of the final layout. It counts each tile with the power of the tile's own sign-off run (3.69 mW in ``runs/signoff.csv``, run 011) and each SRAM with its Liberty power plus 3 mW, taken as an upper bound, so it is an estimate.
+
+What was not run
+----------------
+
+- No ATPG was run, so the stuck-at fault coverage of the chains is unknown. Only the shift is simulated, not capture, and without delays.
+- LVS is sign-off's ``lvs`` check, which compares the pins and ports of the GDS with the database's nets. It does not compare devices. The SRAMs have no layout in the GDS, so your merge must supply them.
+- DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 013).
+- Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
+- The timing views are compared with flat timing at SS only. Those of TT and FF are read back, not compared.
+- Sign-off's open items stand in ``signoff/pending``.
