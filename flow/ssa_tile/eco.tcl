@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 
 # repair the last misses on extracted wires
 # Setup keeps 2 ps in hand. Hold keeps half the placement margin, for flat timing at the top.
+set eco_rounds 3
 set eco_setup_margin 2
 set eco_hold_margin [expr {$hold_margin / 2}]
 source tools/hooks/routed_repair.tcl

@@ -238,6 +238,76 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
+# keep cells off VDD rails that no strap reaches
+# Where a macro's halo cuts the M5 straps short, the first rail beyond it can be left without a via over
+# tens of microns. The row above the staging SRAMs' halo was fed only along 17 um of M1 and M2 rail and
+# read 2.77% of static drop (the worst of the block). Rows along any VDD rail stretch more than
+# rail_feed_reach from its nearest via are kept free of cells. The VSS stretches lie in the channel between
+# the staging SRAMs, where the routes are densest, and blocking them overflowed global routing there; VSS
+# reads 2.03% with them.
+set rail_feed_reach 8.1
+set feed_blockages 0
+foreach net_name {VDD} {
+    set rails {}
+    set vias {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+                    lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set by_rail [dict create]
+    foreach via $vias {
+        lassign $via x y
+        foreach rail $rails {
+            lassign $rail x0 y0 x1 y1
+            if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} { dict lappend by_rail $rail $x; break }
+        }
+    }
+    set reach [expr {round($rail_feed_reach * $dbu)}]
+    set row_height [expr {round(0.27 * $dbu)}]
+    foreach rail $rails {
+        lassign $rail x0 y0 x1 y1
+        set feeds [expr {[dict exists $by_rail $rail] ? [lsort -integer [dict get $by_rail $rail]] : {}}]
+        set edges [concat [expr {$x0 - $reach}] $feeds [expr {$x1 + $reach}]]
+        for {set index 1} {$index < [llength $edges]} {incr index} {
+            set start [expr {max($x0, [lindex $edges [expr {$index - 1}]] + $reach)}]
+            set end [expr {min($x1, [lindex $edges $index] - $reach)}]
+            if {$end <= $start} continue
+            set middle [expr {($y0 + $y1) / 2}]
+            set bottom [expr {$middle - $row_height}]
+            set top [expr {$middle + $row_height}]
+
+            # leave the taps out of the blockage
+            set taps {}
+            foreach inst [$block getInsts] {
+                if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+                set box [$inst getBBox]
+                if {[$box xMax] > $start && [$box xMin] < $end && [$box yMax] > $bottom && [$box yMin] < $top} {
+                    lappend taps [list [$box xMin] [$box xMax]]
+                }
+            }
+            set left $start
+            foreach tap [lsort -integer -index 0 $taps] {
+                lassign $tap tap_left tap_right
+                if {$tap_left > $left} { odb::dbBlockage_create $block $left $bottom $tap_left $top }
+                set left [expr {max($left, $tap_right)}]
+            }
+            if {$end > $left} { odb::dbBlockage_create $block $left $bottom $end $top }
+            incr feed_blockages
+            puts [format "floorplan: %s rail at y %.3f unfed from x %.3f to %.3f, rows kept free" $net_name \
+                [expr {$middle / double($dbu)}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
+        }
+    }
+}
+puts "floorplan: $feed_blockages row stretches kept free of cells"
+
 # swap in scan flops
 source flow/lib/scan_swap.tcl
 
