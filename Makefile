@@ -254,10 +254,10 @@ top-gds: $(top_dir)/final.gds
 
 # top equivalence
 # The tiles are boxes on both sides, each proved by tile-equiv.
-top-equiv: $(top_dir)/route.def
+top-equiv: $(top_dir)/eco.def
 	EQUIV_SCAN=1 EQUIV_CLOCKS="clk hclk" EQUIV_BLACKBOX=ssa_tile \
 		EQUIV_MACRO_LIBS="$(filter-out %ssa_tile_ss.lib,$(top_macro_libs))" \
-		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/route.v,$(top_dir)/stages,$(top_files))
+		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/eco.v,$(top_dir)/stages,$(top_files))
 
 top-sim:
 	$(call simulate,designs/wragby_ssa.json,tb/top/wragby_ssa.f,$(top_dir)/sim)
@@ -283,11 +283,12 @@ ci-floorplan: $(tile_dir)/place.def $(top_dir)/place.def
 	FLOW_BLOCK=wragby_ssa BUILD_DIR=$(top_dir) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # routed gates
-# The tile is taken to its final database, whose views the top needs, and the top through detailed routing.
-# A router marker or a negative slack fails unless signoff/pending lists it.
-ci-route: $(tile_dir)/final.def $(top_dir)/route.def
+# The tile is taken to its final database, whose views the top needs, and the top through detailed routing
+# and its timing ECO, which mends the last setup misses of the routed top. A router marker or a negative
+# slack fails unless signoff/pending lists it.
+ci-route: $(tile_dir)/final.def $(top_dir)/eco.def
 	python3 flow/lib/check_stage.py ssa_tile $(tile_dir)/reports/final.txt
-	python3 flow/lib/check_stage.py wragby_ssa $(top_dir)/reports/route.txt
+	python3 flow/lib/check_stage.py wragby_ssa $(top_dir)/reports/eco.txt
 
 ci: check-tools
 	$(MAKE) -j2 ci-function ci-layout
@@ -295,7 +296,7 @@ ci: check-tools
 # layout gates
 # They run beside the function checks, each on its own threads.
 ci-layout:
-	$(MAKE) tile-abstract top-route
+	$(MAKE) tile-abstract top-eco
 	$(MAKE) ci-route
 	$(MAKE) tile-equiv top-equiv
 	$(MAKE) ci-floorplan ci-early

@@ -103,3 +103,73 @@ Second review
      - medium
      - The ``hclk`` copy of the status is reset only by the compute reset and keeps updating during a fabric reset.
      - top bench ``test=reset_fabric``
+
+Review of the first full pass
+-----------------------------
+
+These findings came from the first routed layouts of both levels and their sign-off runs (runs 009 to 013). Each row names the run or check that now covers it, and the figures of the closing layouts are in ``runs/014-closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Clock pin slew of the top reached 133.7 ps at TT against 60 on the flops of a few leaves.
+     - high
+     - The cause was not the wire values. Each SRAM clock pin (25 fF) had been hung on the nearest register leaf after the tree was built, and two on one BUFx4 leaf took its slew to 195 ps at SS. Each SRAM pin now has a buffer of its own in the clock stage, and no ECO repair of the tree is needed.
+     - sign-off ``clocks`` (slew) of the top
+   * - C2
+     - Port register skew 38.5 ps against 35.7 at SS, and flat timing 3.9 ps short at SS on ``result_data[48]``.
+     - high
+     - The late registers sat on those slow leaves. With the SRAM buffers, every register of the top arrives within 29 ps of the mean, and flat timing meets setup at SS.
+     - sign-off ``clocks`` (port skew), ``make flat-timing``
+   * - C3
+     - Static drop of the top 2.85% on VDD against its 2.5% share, on the band's north edge.
+     - medium
+     - A map of node voltages by layer, solved from the grid's own netlist, put every node above 9.5 mV on one row, the first above the halo of the staging SRAMs. The M5 straps stop at the halo, so that row's VDD rail had no via for 17 um and was fed along M1 and M2 alone. The floorplan now finds every VDD rail stretch more than 8.1 um from a via and keeps its rows free of cells. The VSS stretches of the same kind lie in the channel between the staging SRAMs, where blocking them overflowed global routing, so they stay, and VSS is the worse net.
+     - sign-off ``ir`` of both levels
+   * - C4
+     - The top's ``equiv`` and ``rtl`` checks failed because the scan stitch rewired the tiles' scan inputs, which the RTL tied to 0.
+     - medium
+     - The top RTL takes ``scan_in[k]`` through tile k's two chains to ``scan_out[k]``, and the stitch inserts the top's own flops after the tile, so it rewires no tile input.
+     - sign-off ``equiv`` and ``rtl`` of the top, ``make scan-sim``
+   * - C5
+     - Gate-level runs of the top from seed 3 and all ones stopped on the PE product assertion before the tiles were reset.
+     - medium
+     - The assertion starts once the PE has seen its reset (simulation state only, and the synthesized tile is byte-identical). The specification gives the minimum ``rst_n`` length. The top bench then showed that it counted stream handshakes before the domain's first reset, which the interface leaves undefined, and now counts them from the third edge.
+     - sign-off ``gatesim`` of the top at every seed and start
+   * - C6
+     - The signed-off figures came from layouts built out of uncommitted work.
+     - medium
+     - Every figure in the README comes from ``make signoff`` on a clean checkout of a named commit.
+     - ``runs/014-closure.rst``, ``runs/signoff.csv``
+   * - C7
+     - No whole sign-off run of the top had reached its end.
+     - medium
+     - Run 011 stopped because the session ended during its DRC. The top's run now takes eight cores, and ``make signoff`` judges the tile while the top is built.
+     - sign-off ``goals`` and ``record`` of the top
+   * - C8
+     - Flow scripts outside ``tools/`` used the layout tool's own commands.
+     - medium
+     - Those commands, and the tool's own options (row counts, the tree builder's bounds, extraction for timing, the router check and per-corner reports), moved to hooks in ``tools/hooks``. The tile rebuilt through them is identical to the one before.
+     - ``tools/README.rst``, a search of ``flow/`` and ``scripts/`` for the tool's own commands and options
+   * - C9
+     - M4.W.5 and M5.W.5, outside the stock rules, had been seen in partial DRC windows of earlier layouts, and the deck draws only a sample of the top's windows.
+     - low
+     - The earlier layouts came from uncommitted work and cannot be rebuilt, so their structure is not known. ``make metal-width`` checks both rules over the whole of each final GDS.
+     - ``make metal-width``
+   * - C10
+     - Abbreviated RTL names, and no check of ``COLUMNS`` at elaboration.
+     - low
+     - The top's names use whole words, except the handshake registers that the crossing entries name. Both levels stop at elaboration on a ``COLUMNS`` outside 2 to 4. The netlists before and after prove equal with the names mapped.
+     - equivalence proofs of both levels, elaboration with ``COLUMNS`` of 1 and 5
+   * - C11
+     - The value of ``drain_result`` before the first drain was not stated.
+     - low
+     - The specification and the interface state that it is undefined until the first drain after a reset.
+     - the documents
