@@ -320,7 +320,7 @@ signoff:
 	for level in ssa_tile wragby_ssa; do \
 		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 			build/signoff/$$level/report.json 2>/dev/null); \
-		echo "signoff: $$level ${verdict:-no verdict}"; \
+		echo "signoff: $$level $${verdict:-no verdict}"; \
 		[ "$$verdict" = PASS ] || case "$$failed" in *$$level*) ;; *) failed="$$failed $$level";; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL ($${failed# })"; exit 1; fi; \

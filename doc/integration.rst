@@ -3,7 +3,7 @@ Integration notes
 
 Wragby-SSA is delivered as one hard macro, ``wragby_ssa``, of 408.132 x 255.420 um. It contains eight copies of the hardened tile ``ssa_tile`` and fourteen SRAM macros. You place one macro in each compute cluster, with its north edge against the cluster's L2 slice and its south edge towards the cluster's fabric. Its ports and registers are in :doc:`interface`, and its design and budgets in :doc:`specification`.
 
-Figures marked *measured at the final sign-off* come from the last sign-off run of the top and are not yet in this document.
+The figures below come from run 014 (``make signoff`` and ``make handoff`` on a clean checkout of commit f77c354).
 
 Pins
 ----
@@ -49,12 +49,12 @@ The L2 slice and the router balance their clocks to the macro's insertion delay,
 ======  ======================================  ======================================  ===========================
 Corner  ``clk``, port registers: mean (range)   ``clk``, every flip-flop of the top     ``hclk``, port registers
 ======  ======================================  ======================================  ===========================
-SS      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
-TT      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
-FF      measured at the final sign-off          measured at the final sign-off          measured at the final sign-off
+SS      298.2 ps (277.4 to 319.5)               289.9 ps (274.3 to 319.5)               64.2 ps (63.2 to 69.9)
+TT      225.8 ps (209.3 to 245.9)               220.0 ps (206.4 to 245.9)               49.7 ps (48.8 to 55.2)
+FF      185.6 ps (171.1 to 204.6)               180.9 ps (168.3 to 204.6)               41.2 ps (40.2 to 46.4)
 ======  ======================================  ======================================  ===========================
 
-The insertion to every flip-flop with the tiles included, against the specification's budget (section *Budgets*), is measured by ``make flat-timing`` (``scripts/flat_timing.py``) at SS and FF: measured at the final sign-off.
+Sign-off and flat timing drive ``clk`` through the SDC's ``BUFx4_ASAP7_75t_L``, which adds about 28 ps at SS (sign-off's mean over the top's flip-flops is 317.6 ps there). The insertion to every flip-flop with the tiles included, against the specification's budget (section *Budgets*), is measured by ``make flat-timing`` (``scripts/flat_timing.py``). In run 014 it was 321.7 to 370.8 ps at SS and 190.7 to 229.5 ps at FF, with a skew of 49.2 ps (SS) over the block and 25.5 ps within each tile.
 
 Port timing
 -----------
@@ -92,9 +92,9 @@ The macro has nine scan chains of mux-D flip-flops. Hold ``test_mode`` at 1 and 
 =======  ========  ================================================================  ==================================
 Chain    Clock     Path from ``scan_in[k]`` to ``scan_out[k]``                       Flip-flops
 =======  ========  ================================================================  ==================================
-0 to 7   ``clk``   chain 0 of tile k, chain 1 of tile k, then the top's own          2 x 2,628 in the tile; in all,
-                   flip-flops near tile k                                            measured at the final sign-off
-8        ``hclk``  the top's own ``hclk`` flip-flops                                 measured at the final sign-off
+0 to 7   ``clk``   chain 0 of tile k, chain 1 of tile k, then the top's own          2 x 2,628 in the tile; 5,916 in
+                   flip-flops near tile k                                            all (5,917 in chain 7)
+8        ``hclk``  the top's own ``hclk`` flip-flops                                 89
 =======  ========  ================================================================  ==================================
 
 Each flip-flop of a chain drives the next from its inverting output, so a chain inverts once for each flip-flop that it holds. ``make scan-sim`` (``scripts/scan_sim.py``) traces every chain in the final netlist, reports its length and polarity, and shifts a pattern through it.
@@ -125,14 +125,14 @@ The SRAMs have a typical Liberty view only, so every path through them carries a
 Power
 -----
 
-The macro's power at the sustained workload (the bench run ``test=workload``, one sparse output tile of K = 256 every 128 cycles) is measured at the final sign-off. The figure is sign-off's ``power_mw`` of the top at TT, with the parasitics of the final layout. It counts each tile with the power of the tile's own sign-off run (3.69 mW in ``runs/signoff.csv``, run 011) and each SRAM with its Liberty power plus 3 mW, taken as an upper bound, so it is an estimate.
+The macro draws 149.0 mW at TT at the sustained workload (the bench run ``test=workload``, one sparse output tile of K = 256 every 128 cycles), sign-off's ``power_mw`` of the top in run 014 with the parasitics of the final layout. Of that, 126.4 mW is in the macros: each tile at the power of its own sign-off run (3.69 mW) and each SRAM at its Liberty power plus 3 mW, taken as an upper bound, so the figure is an estimate. The static drop at that power is 1.94% inside the top (VSS; 1.84% on VDD) and 0.127% inside a tile.
 
 What was not run
 ----------------
 
 - No ATPG was run, so the stuck-at fault coverage of the chains is unknown. Only the shift is simulated, not capture, and without delays.
 - LVS is sign-off's ``lvs`` check, which compares the pins and ports of the GDS with the database's nets. It does not compare devices. The SRAMs have no layout in the GDS, so your merge must supply them.
-- DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 013).
+- DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 014). Only M4.W.5 and M5.W.5 are checked over the whole GDS (``make metal-width``).
 - Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
 - The timing views are compared with flat timing at SS only. Those of TT and FF are read back, not compared.
-- Sign-off's open items stand in ``signoff/pending``.
+- Sign-off has no open item; ``signoff/pending`` is empty.

@@ -23,3 +23,7 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 011,977708e+tree,ssa_tile,sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
 012,390d3cd,both,rtl freeze,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 013,390d3cd,wragby_ssa,sign-off drc and levels,n/a,n/a,n/a,n/a,0,n/a,n/a
+014,3645373+tree,wragby_ssa,sign-off subset (SRAM clock buffers),30.8,0.0,12.3,n/a,n/a,4535.0,34370
+014,cdddcc1+tree,wragby_ssa,sign-off subset (rows kept free),-5.4,-21.3,6.4,n/a,n/a,4137.5,29371
+014,f77c354,ssa_tile,sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
+014,f77c354,wragby_ssa,sign-off (PASS),3.7,0.0,6.4,n/a,0,4129.1,29279

@@ -11,3 +11,19 @@ ssa_tile,setup_slack_ns,0.038748
 ssa_tile,synth_cells,21785
 ssa_tile,timed_endpoints,21438
 ssa_tile,wire_length_um,133162
+wragby_ssa,bench_backpressure_cycles,6621
+wragby_ssa,bench_dense_output_tile_cycles,256
+wragby_ssa,bench_output_tile_cycles,128
+wragby_ssa,cell_area_um2,4129.13
+wragby_ssa,core_area_um2,101397
+wragby_ssa,die_area_um2,104245
+wragby_ssa,excepted_endpoints,788
+wragby_ssa,exceptions,16
+wragby_ssa,hold_slack_ns,0.006351
+wragby_ssa,max_delays_ns,0.714
+wragby_ssa,period_ns,0.714
+wragby_ssa,power_mw,149.028
+wragby_ssa,setup_slack_ns,0.003732
+wragby_ssa,synth_cells,13253
+wragby_ssa,timed_endpoints,29057
+wragby_ssa,wire_length_um,621454
