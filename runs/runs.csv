@@ -27,3 +27,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 014,cdddcc1+tree,wragby_ssa,sign-off subset (rows kept free),-5.4,-21.3,6.4,n/a,n/a,4137.5,29371
 014,f77c354,ssa_tile,sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
 014,f77c354,wragby_ssa,sign-off (PASS),3.7,0.0,6.4,n/a,0,4129.1,29279
+015,6691556,ssa_tile,release sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
+015,6691556,wragby_ssa,release sign-off (PASS),3.7,0.0,6.4,n/a,0,4129.1,29279

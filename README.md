@@ -4,7 +4,7 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-Both levels are signed off. `make signoff` on a clean checkout of commit f77c354 gave SIGNOFF PASS for `ssa_tile` and `wragby_ssa`, and the project's own checks passed (run 014, `runs/014-closure.rst`). The figures below come from that run. The RTL is frozen at 390d3cd (run 012), with the changes that run 014 records.
+Both levels are signed off. `make signoff` on a clean checkout of commit f77c354 gave SIGNOFF PASS for `ssa_tile` and `wragby_ssa`, and the project's own checks passed (run 014, `runs/014-closure.rst`). The figures below come from that run. **Release 1.0 is commit 6691556**: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it gave SIGNOFF PASS for both levels under the release bars, every figure equal to the record, and the checks passed (run 015, `runs/015-release.rst`). The RTL is frozen at 390d3cd (run 012), with the changes that run 014 records.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,291 s on a clean clone of ff66256) |
+| `.ci/run` | the test command: `make ci` from an empty home (1,409 s on a clean clone of 6691556) |
 | `make ci` | the function checks of both levels, the tile to its final layout and the top through its timing ECO, both equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on both levels and the project's own checks (about 70 minutes on 15 cores) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check`, which reads them all back |
@@ -48,7 +48,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`.
+`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff` and `make handoff-check` passed after run 014's `make signoff`, with the top's port timing on its own SS view within 9.3 ps of flat timing (bound 10 ps).
 
 ## Contents
 
