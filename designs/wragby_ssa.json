@@ -75,7 +75,7 @@
       "+test=sparse",
       "+test=dense",
       "+test=workload",
-      "+test=dense_rate",
+      "+test=dense_rate +then=long_layer",
       "+test=latency",
       "+test=backpressure",
       "+test=saturation",

@@ -122,6 +122,36 @@ package ssa_engine_pkg;
       end
     endfunction
 
+    // Draw only the integers -15 to 15, so that a sum over many tiles stays
+    // an integer below 2^24 and its FP32 result shows every product in it.
+    function logic [7:0] draw_integer_code();
+      logic [7:0] codes[16] = '{8'h00, 8'h38, 8'h40, 8'h44, 8'h48, 8'h4A, 8'h4C, 8'h4E,
+                                8'h50, 8'h51, 8'h52, 8'h53, 8'h54, 8'h55, 8'h56, 8'h57};
+      return codes[draw(16)] | (draw(2) != 0 ? 8'h80 : 8'h00);
+    endfunction
+
+    function void stage_integers(input int pairs, input int tiles);
+      logic [127:0] weight_beat;
+      logic [255:0] activation_beat;
+      logic [31:0] values;
+      logic [11:0] offsets;
+      for (int beat = 0; beat < 4 * 8 * pairs; beat++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int index = 0; index < 4; index++) begin
+            values[8*index +: 8] = draw_integer_code();
+            offsets[3*index +: 3] = 3'(draw(8));
+          end
+          weight_beat[44*half +: 44] = make_block(values, offsets);
+        end
+        weight_beat[127:88] = 40'(draw(1 << 30));
+        stage_weights.push_back(weight_beat);
+      end
+      for (int beat = 0; beat < tiles * 4 * pairs; beat++) begin
+        for (int index = 0; index < 32; index++) activation_beat[8*index +: 8] = draw_integer_code();
+        stage_activations.push_back(activation_beat);
+      end
+    endfunction
+
     // replace every value and activation byte of the staged layer by an extreme code
     function void stage_extremes();
       foreach (stage_weights[index])

@@ -1051,6 +1051,80 @@ module wragby_ssa_tb;
     measure_rate(1, 6, 2, 256, "dense_output_tile_cycles");
   endtask
 
+  // A layer needs more than 4,096 output tiles to reach bit 12 of a count of
+  // its tiles. This one does not drain, because 64 result beats a tile would
+  // hold it to 64 cycles a tile instead of 8. Nothing clears after its first
+  // tile, so every result of the draining layer after it sums all 4,099 tiles.
+  localparam int LONG_TILES = 4097;
+
+  task automatic test_long_layer();
+    int first_tile, activation_before, weight_before, result_before, start, interval, slow;
+    logic [31:0] value;
+    $display("long_layer: sparse K = 16, one clearing output tile, then %0d output tiles without clear or drain",
+             LONG_TILES);
+    activation_before = activation_beats_taken;
+    weight_before = weight_beats_taken;
+    result_before = result_beats_taken;
+    model.stage_integers(1, 1);
+    model.commit(1, 0, 1, 0, 1);
+    first_tile = model.tile_activation_end.size();
+    model.stage_integers(1, LONG_TILES);
+    model.commit(1, 0, 0, 0, LONG_TILES);
+    start = cycle;
+    hclk_drive_point();
+    run_layers(8 * LONG_TILES + 4000);
+    $display("long_layer: %0d output tiles done after %0d cycles, the activations of output tile 4,096 taken in cycles %0d to %0d",
+             LONG_TILES + 1, cycle - start, activation_taken_cycle[model.tile_activation_end[first_tile + 4094]],
+             tile_last_activation(first_tile + 4095));
+
+    // beat counts and completion
+    check_count++;
+    if (activation_beats_taken - activation_before != 4 * (LONG_TILES + 1) || weight_beats_taken - weight_before != 64 ||
+        result_beats_taken != result_before)
+      fail($sformatf("long_layer: %0d activation, %0d weight and %0d result beats, expected %0d, 64 and none",
+                     activation_beats_taken - activation_before, weight_beats_taken - weight_before,
+                     result_beats_taken - result_before, 4 * (LONG_TILES + 1)));
+    ahb_read(ADDRESS_DONE, value);
+    expect_equal("DONE after the long layer", value[15:0], 16'(commands_issued));
+
+    // one output tile every 8 cycles from the fourth tile on
+    slow = 0;
+    for (int tile = first_tile + 3; tile < first_tile + LONG_TILES; tile++) begin
+      interval = tile_last_activation(tile) - tile_last_activation(tile - 1);
+      check_count++;
+      if (interval != 8) begin
+        slow++;
+        if (slow <= 5) fail($sformatf("long_layer: activation tile %0d ended %0d cycles after the one before, expected 8",
+                                      tile - first_tile, interval));
+      end
+    end
+
+    // the engine takes nothing more, then chains the sums into a draining layer
+    $display("long_layer: a draining layer of K = 32 offered with no layer queued, then queued");
+    model.stage_integers(2, 1);
+    model.commit(2, 0, 0, 1, 1);
+    for (int pixel = 0; pixel < PIXELS; pixel++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_count++;
+        if (!model.known[pixel][channel] || model.nan[pixel][channel] || model.sum[pixel][channel] % (64'sd1 << 18) != 0 ||
+            model.sum[pixel][channel] >= (64'sd1 << 42) || model.sum[pixel][channel] <= -(64'sd1 << 42))
+          fail($sformatf("bench: pixel %0d channel %0d sums to %0d x 2^-18, not an integer of FP32's precision", pixel,
+                         channel, model.sum[pixel][channel]));
+      end
+    activation_before = activation_beats_taken;
+    weight_before = weight_beats_taken;
+    clk_cycles(200);
+    check_count++;
+    if (activation_beats_taken != activation_before || weight_beats_taken != weight_before)
+      fail($sformatf("long_layer: %0d activation and %0d weight beats taken after the long layer with no layer queued",
+                     activation_beats_taken - activation_before, weight_beats_taken - weight_before));
+    hclk_drive_point();
+    run_layers(4000);
+    check_count++;
+    if (result_beats_taken - result_before != TILE_BEATS)
+      fail($sformatf("long_layer: %0d result beats, expected %0d", result_beats_taken - result_before, TILE_BEATS));
+  endtask
+
   // first result exactly P x K/2 + 20 cycles after the last activation beat
   task automatic latency_case(input int pairs, input bit dense, input int tiles, input int late_tile_gap);
     int latency, start, tile_index, expected_first;
@@ -1819,6 +1893,29 @@ module wragby_ssa_tb;
   // run
 
   int watchdog_cycles = 100000;
+  string then_name;
+
+  task automatic run_test(input string name);
+    case (name)
+      "smoke": test_smoke();
+      "cases": test_cases();
+      "sparse": test_random(0, 6000);
+      "dense": test_random(1, 6000);
+      "workload": test_workload();
+      "dense_rate": test_dense_rate();
+      "long_layer": test_long_layer();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "saturation": test_saturation();
+      "nan": test_nan();
+      "reset_compute": test_reset_compute();
+      "reset_fabric": test_reset_fabric();
+      default: begin
+        $display("BENCH FAIL unknown test %s", name);
+        $finish;
+      end
+    endcase
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1830,25 +1927,12 @@ module wragby_ssa_tb;
     $display("wragby_ssa_tb: test %s, seed %0d, clk period %0.3f ns, hclk period %0.3f ns", test_name, seed,
              clk_period, hclk_period);
     start_up();
-
-    case (test_name)
-      "smoke": test_smoke();
-      "cases": test_cases();
-      "sparse": test_random(0, 6000);
-      "dense": test_random(1, 6000);
-      "workload": test_workload();
-      "dense_rate": test_dense_rate();
-      "latency": test_latency();
-      "backpressure": test_backpressure();
-      "saturation": test_saturation();
-      "nan": test_nan();
-      "reset_compute": test_reset_compute();
-      "reset_fabric": test_reset_fabric();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("wragby_ssa_tb: then test %s", then_name);
+      run_test(then_name);
+      test_name = {test_name, "+", then_name};
+    end
 
     // nothing further may come out
     clk_cycles(200);
