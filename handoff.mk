@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check $(addprefix trial-signoff-,ssa_tile wragby_ssa)
 
 # inputs and outputs
 # The views come from each level's final layout in build/ and its sign-off run, so make signoff comes first.
@@ -91,7 +91,7 @@ handoff_views = $(foreach level,$(1),$(addprefix $(HANDOFF_DIR)/$(level)/$(level
 .PHONY: handoff-ssa_tile handoff-wragby_ssa
 handoff-ssa_tile: $(call handoff_views,ssa_tile)
 handoff-wragby_ssa: $(call handoff_views,wragby_ssa)
-handoff-views: handoff-ssa_tile handoff-wragby_ssa
+handoff-views: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 # read every view back
 HANDOFF_CHECK_OUT ?= $(HANDOFF_DIR)/check
@@ -101,3 +101,25 @@ handoff-check:
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
+
+# sign-off folders from the flow's extraction
+# signoff plants its faults in a copy of the project that holds none of build/signoff, so a fault of the views
+# or of flat timing reads these instead: each level's final netlist, and its final database extracted with
+# the flow's rules, laid out as in a sign-off run. ASAP7 has one set of wire values, so one file serves every
+# corner. Their figures are the flow's, not sign-off's.
+TRIAL_SIGNOFF ?= build/trial_signoff
+
+define trial_signoff
+trial-signoff-$(1): $(TRIAL_SIGNOFF)/$(1)/parasitics/SS.spef
+
+$(TRIAL_SIGNOFF)/$(1)/parasitics/SS.spef: $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOFF_BUILD)/$(1)/final.v
+	@echo "trial: $(1) from $(HANDOFF_BUILD)/$(1)/final.odb, extracted with the flow's rules"
+	@mkdir -p $$(@D) $(TRIAL_SIGNOFF)/$(1)/layout
+	cp $(HANDOFF_BUILD)/$(1)/final.v $(TRIAL_SIGNOFF)/$(1)/layout/final.v
+	CHECK_DB=$(HANDOFF_BUILD)/$(1)/final.odb CHECK_SPEF=$$(@D)/extracted.spef CHECK_EXTRACT=1 \
+		$$(call pnr_stage,$(1),$$(@D),extract,scripts/stage_spef.tcl)
+	cp $$(@D)/extracted.spef $$(@D)/TT.spef
+	cp $$(@D)/extracted.spef $$(@D)/FF.spef
+	mv $$(@D)/extracted.spef $$@
+endef
+$(foreach level,$(handoff_levels),$(eval $(call trial_signoff,$(level))))

@@ -116,7 +116,23 @@ File                                        Contents
 ``LEVEL_clock_ss.txt``, ``_tt``, ``_ff``    the clock arrival at the level's flip-flops at each corner
 ==========================================  ========================================================================
 
-To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one corner. The top's views time the tiles by the tile's hand-off views, which rest on the same sign-off parasitics. The view's setup and hold checks carry the macro's on-chip variation already, and its delay arcs take yours like any cell's, so apply the same derates (5% on cells and nets) as the macro's SDC. The view gives each input pin its whole wire inside the macro as one lumped load, so a weak driver on a long port wire, such as the one from the ``clk`` pin to the band, is timed faster than flat timing finds it. ``make handoff-check`` compares this use, with the SDC's drivers, against flat timing at SS and fails beyond 10 ps on any port group.
+To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one corner. The top's views time the tiles by the tile's hand-off views, which rest on the same sign-off parasitics. The view's setup and hold checks carry the macro's on-chip variation already, and its delay arcs take yours like any cell's, so apply the same derates (5% on cells and nets) as the macro's SDC. The view gives each input pin its whole wire inside the macro as one lumped load, so a weak driver on a long port wire, such as the one from the ``clk`` pin to the band, is timed faster than flat timing finds it. ``make handoff-check`` times the macro in this way, with the SDC's drivers, and compares the worst slack of each port group with flat timing. It fails on any difference beyond the bound of its corner.
+
+======  ==============  =====  ==========================================================================
+Corner  Compared        Bound  Reason
+======  ==============  =====  ==========================================================================
+SS      setup and hold  10 ps  1.4% of the 714 ps period and below the 25 ps setup uncertainty, while a
+                               driver counted into the arcs (25 ps) or a view of another corner lies well
+                               outside it
+FF      hold            6 ps   the SS bound scaled by the fast corner's delays (the top's clock insertion
+                               is 185.6 ps at FF against 298.2 ps at SS), and below the 10 ps hold
+                               uncertainty, while an FF view with the slow corner's delays misses by
+                               90 to 185 ps on every output group
+======  ==============  =====  ==========================================================================
+
+Each corner's Liberty view is written in a session of its own. ``handoff.mk`` runs ``flow/lib/handoff_timing.tcl`` once for each corner with only that corner's libraries loaded, and the tile's view of the same corner, and the script stops if a library of another corner is present. With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at your level.
+
+In a run of ``make handoff`` on the release 1.0 layouts and their sign-off runs, the FF hold slack on the view differed from flat timing by 4.9 ps at worst, on the ``hresetn`` input, where the view is the more pessimistic. On the outputs the view was up to 2.4 ps more optimistic (``result_*``). At SS the same run found 9.3 ps at worst, for setup on the ``ahb_*`` outputs. The 90 to 185 ps in the table come from a trial of the check with the SS view in place of the FF view.
 
 To time the macro flat, read ``wragby_ssa.v`` and ``ssa_tile.v``, link ``wragby_ssa``, read ``wragby_ssa.func.sdc``, then ``wragby_ssa_CORNER.spef`` and, for each tile instance ``u_tile_0`` to ``u_tile_7``, ``ssa_tile_CORNER.spef`` with ``read_spef -path``. The SRAMs are timed by the kit's Liberty in both ways.
 
@@ -134,5 +150,5 @@ What was not run
 - LVS is sign-off's ``lvs`` check, which compares the pins and ports of the GDS with the database's nets. It does not compare devices. The SRAMs have no layout in the GDS, so your merge must supply them.
 - DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 014). Only M4.W.5 and M5.W.5 are checked over the whole GDS (``make metal-width``).
 - Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
-- The timing views are compared with flat timing at SS only. Those of TT and FF are read back, not compared.
+- The timing views are compared with flat timing for setup and hold at SS and for hold at FF. Setup at FF is not compared, and the TT views are read back only.
 - Sign-off has no open item; ``signoff/pending`` is empty.

@@ -32,10 +32,15 @@ PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7_75t_(L|R|SL)
 # The view is written from the same netlist and parasitics at the same corner. What still parts the two is
 # the view's form: each input pin is one lumped load where flat timing drives the port's wire as a network,
 # table points lie around the port's slew and load, and a hold arc pairs the latest capture clock with the
-# earliest data path over all of a port's flops. 10 ps is 1.4% of the 714 ps period and below the 25 ps
-# setup uncertainty, and a driver counted into the arcs (25 ps at SS) or a view of another corner lies
-# well outside it.
-BOUND_PS = 10.0
+# earliest data path over all of a port's flops. At SS, 10 ps is 1.4% of the 714 ps period and below the
+# 25 ps setup uncertainty, and a driver counted into the arcs (25 ps at SS) or a view of another corner lies
+# well outside it. At FF only hold is compared, since setup there has over 100 ps to spare. Its bound is the
+# SS bound scaled by the fast corner's delays (clock insertion 185.6 ps against 298.2 ps at SS) and lies below
+# the 10 ps hold uncertainty, where an FF view written with the slow corner loaded, whose clock-to-output is
+# the slow one, lies far outside it.
+BOUNDS_PS = {"SS": {"setup": 10.0, "hold": 10.0}, "FF": {"hold": 6.0}}
+REASONS = {"SS": "1.4% of the 714 ps period, below the 25 ps setup uncertainty",
+           "FF": "the SS bound scaled by the fast corner's delays, below the 10 ps hold uncertainty"}
 
 
 def fail(message):
@@ -278,7 +283,7 @@ def wrapper(level, folder):
     return path
 
 
-def wrapper_constraints(level, references, folder):
+def wrapper_constraints(level, references, folder, corner):
     """The functional constraints for the wrapper: budgets counted from the clock port, internal names left out.
 
     Each budget that counts from a reference pin is moved by that pin's clock arrival in flat timing, the
@@ -331,23 +336,24 @@ def wrapper_constraints(level, references, folder):
                 kept.append(line)
         else:
             fail(f"{source} command {count}: no rule for {command} in the wrapper's constraints")
-    path = os.path.join(folder, f"{level}_wrapper.func.sdc")
+    path = os.path.join(folder, f"{level}_wrapper_{corner.lower()}.func.sdc")
     open(path, "w").write("\n".join(kept) + "\n")
     return path, excepted, clocks | held
 
 
-def compare(level):
-    """Worst slack of each port group, flat and on the SS timing view, within BOUND_PS."""
-    flat, _ = session(f"{level}_flat_SS", {"CHECK_LEVEL": level, "CHECK_CORNER": "SS", "CHECK_STEP": "flat",
-                                           "CHECK_BLOCKS": " ".join(BLOCKS[level])}, args.timer)
+def compare(level, corner):
+    """Worst slack of each port group, flat and on the corner's timing view, within the corner's bounds."""
+    bounds = BOUNDS_PS[corner]
+    flat, _ = session(f"{level}_flat_{corner}", {"CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_STEP": "flat",
+                                                 "CHECK_BLOCKS": " ".join(BLOCKS[level])}, args.timer)
     references = {line[1]: (number(line[2]), number(line[3])) for line in flat if line[0] == "reference"}
     ports = bits(verilog_ports(os.path.join(args.views, level, f"{level}.v"), level))
     wrapper_path = wrapper(level, args.out)
-    sdc, excepted, untimed = wrapper_constraints(level, references, args.out)
-    model, log = session(f"{level}_model_SS", {"CHECK_LEVEL": level, "CHECK_CORNER": "SS", "CHECK_STEP": "model",
-                                               "CHECK_WRAPPER": wrapper_path, "CHECK_SDC": sdc})
+    sdc, excepted, untimed = wrapper_constraints(level, references, args.out, corner)
+    model, log = session(f"{level}_model_{corner}", {"CHECK_LEVEL": level, "CHECK_CORNER": corner, "CHECK_STEP": "model",
+                                                     "CHECK_WRAPPER": wrapper_path, "CHECK_SDC": sdc})
     for line in warnings_between(log, f"reading {sdc}", f"read {sdc}"):
-        problem(level, f"wrapper constraints: {line.strip()}")
+        problem(level, f"{corner}: wrapper constraints: {line.strip()}")
 
     # worst slack of each group
     def worst(lines):
@@ -369,19 +375,36 @@ def compare(level):
 
     flat_groups, model_groups = worst(flat), worst(model)
     if flat_groups.keys() != model_groups.keys():
-        fail(f"{level}: the port groups of flat timing and of the timing view differ")
-    print(f"check-views: {level}: worst port slack at SS, flat and on the timing view (ps, bound {BOUND_PS:.0f})")
-    print(f"    {'group':24} {'dir':6} {'setup flat':>11} {'view':>9} {'hold flat':>10} {'view':>9}")
+        fail(f"{level}: the port groups of flat timing and of the {corner} timing view differ")
+    sides = [side for side in ("setup", "hold") if side in bounds]
+    print(f"check-views: {level}: worst port slack at {corner}, flat and on the timing view (ps; "
+          + ", ".join(f"{side} bound {bounds[side]:.0f}" for side in sides) + f", {REASONS[corner]})")
+    print(f"    {'group':24} {'dir':6}" + "".join(f" {side + ' flat':>11} {'view':>9} {'diff':>6}" for side in sides))
+    worst_difference = {side: (0.0, None) for side in sides}
     for key in sorted(flat_groups):
-        (flat_setup, flat_hold), (view_setup, view_hold) = flat_groups[key], model_groups[key]
-        print(f"    {key[0]:24} {key[1]:6} {flat_setup:11.1f} {view_setup:9.1f} {flat_hold:10.1f} {view_hold:9.1f}")
+        values = dict(zip(("setup", "hold"), zip(flat_groups[key], model_groups[key])))
+        row = f"    {key[0]:24} {key[1]:6}"
+        for side in sides:
+            one, other = values[side]
+            difference = "-" if math.isinf(one) or math.isinf(other) else f"{other - one:.1f}"
+            row += f" {one:11.1f} {other:9.1f} {difference:>6}"
+        print(row)
         if "(excepted)" in key[0]:
             continue
-        for side, one, other in (("setup", flat_setup, view_setup), ("hold", flat_hold, view_hold)):
+        for side in sides:
+            one, other = values[side]
             if math.isinf(one) and math.isinf(other):
                 continue
-            if math.isinf(one) or math.isinf(other) or abs(one - other) > BOUND_PS:
-                problem(level, f"{side} slack of {key[0]} {key[1]}s: {one:.1f} ps flat, {other:.1f} ps on the view")
+            if math.isinf(one) or math.isinf(other) or abs(one - other) > bounds[side]:
+                problem(level, f"{corner} {side} slack of {key[0]} {key[1]}s: {one:.1f} ps flat, {other:.1f} ps on "
+                               f"the view, bound {bounds[side]:.0f}")
+            elif abs(one - other) >= abs(worst_difference[side][0]):
+                worst_difference[side] = (other - one, f"{key[0]} {key[1]}s")
+    for side in sides:
+        difference, where = worst_difference[side]
+        if where:
+            print(f"check-views: {level}: {corner} {side}: worst difference {difference:+.1f} ps ({where}), "
+                  f"bound {bounds[side]:.0f}")
     if excepted:
         print(f"check-views: {level}: not compared, since an exception names them: {', '.join(sorted(excepted))}")
     print(f"check-views: {level}: clocks and ports held by case analysis left out: {', '.join(sorted(untimed))}")
@@ -399,7 +422,8 @@ for level in levels:
     size = check_views(level)
     check_gds(level, size)
     if level in args.compare.split():
-        compare(level)
+        for corner in BOUNDS_PS:
+            compare(level, corner)
 
 for message in problems:
     print(f"check-views: {message}")

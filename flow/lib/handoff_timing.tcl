@@ -22,6 +22,16 @@ set ::clock_tree_built 1
 source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
+# stop on a library of another corner
+# With several corners loaded, the view would take the slow corner's clock-to-output and hide hold misses
+# at the level above, so each corner's view needs a session of its own.
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[regexp {_(SS|TT|FF)(_|$)} $name -> corner] && $corner ne $lib_corner} {
+        error "$name is loaded in the $lib_corner session of the timing view"
+    }
+}
+
 # time the routed block on the sign-off parasitics
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name ${design}_$lib_corner $output/${design}_[string tolower $lib_corner].lib
