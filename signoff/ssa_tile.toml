@@ -47,3 +47,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# own checks, each seen to fail on a damaged copy
+# signoff's copy of the project holds none of build/signoff, so the hand-off fault reads the tile's final
+# database extracted by the flow (make trial-signoff-ssa_tile) in place of the tile's sign-off run.
+[[fault]]
+name = "reset_result_strobe"
+patch = "tests/faults/reset_result_strobe.patch"
+command = "make reset-sim"
+says = "reset: drain_result_valid is unknown"
+
+[[fault]]
+name = "handoff_ff_net"
+build = "make trial-signoff-ssa_tile THREADS=4 && python3 tests/faults/drop_net.py"
+command = "make trial-signoff-ssa_tile handoff THREADS=4 HANDOFF_LEVELS=ssa_tile HANDOFF_SIGNOFF=build/trial_signoff HANDOFF_DIR=build/trial_handoff"
+says = "FF: 1 loaded nets without parasitics in ssa_tile_ff.spef"
+needs = ["build/ssa_tile/final.odb", "build/ssa_tile/final.v", "build/ssa_tile/final.gds"]

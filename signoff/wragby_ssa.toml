@@ -372,3 +372,35 @@ reason = "answer outcome, set before ack rises and read under the synchronized a
 scheme = "qualified"
 from = ["u_bridge.sbank_c"]
 reason = "status bank, loaded only while the loop is idle and read under the synchronized status request"
+
+# own checks, each seen to fail on a damaged copy
+# Each damages a built file of the tile, which the top's run finds complete. signoff's copy of the project
+# holds none of build/signoff, so flat timing reads both levels' final databases extracted by the flow
+# (make trial-signoff-LEVEL) in place of their sign-off runs.
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py"
+command = "make scan-sim"
+says = "scan: chain 0: FAIL"
+needs = ["build/ssa_tile/final.v", "build/wragby_ssa/final.v"]
+
+[[fault]]
+name = "flat_tile_caps"
+build = "make trial-signoff-ssa_tile trial-signoff-wragby_ssa THREADS=4 && python3 tests/faults/scale_caps.py"
+command = "make trial-signoff-ssa_tile trial-signoff-wragby_ssa flat-timing THREADS=4 TILE_SIGNOFF=build/trial_signoff/ssa_tile TOP_SIGNOFF=build/trial_signoff/wragby_ssa"
+says = "flat-timing: setup WNS"
+needs = ["build/ssa_tile/final.odb", "build/ssa_tile/final.v", "build/wragby_ssa/final.odb", "build/wragby_ssa/final.v"]
+
+[[fault]]
+name = "slvt_tile"
+build = "python3 tests/faults/slvt_tile.py"
+command = "make layout-figures"
+says = "layout-figures: SLVT share of ssa_tile is"
+needs = ["build/ssa_tile/final.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def", "build/wragby_ssa/synth.v"]
+
+[[fault]]
+name = "narrow_metal"
+build = "$PYTHON_EXE tests/faults/narrow_metal.py"
+command = "make metal-width"
+says = "metal-width: FAIL: M4.W.5 2, M5.W.5 2"
+needs = ["build/ssa_tile/final.gds", "build/wragby_ssa/final.gds"]
