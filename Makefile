@@ -32,7 +32,8 @@ endef
 open_stage := flow/lib/open.tcl flow/lib/libraries.tcl flow/lib/constraints.tcl flow/lib/save.tcl
 floorplan_lib := flow/lib/physical.tcl flow/lib/libraries.tcl flow/lib/constraints.tcl flow/lib/save.tcl \
 	flow/lib/floorplan_report.tcl
-place_lib := $(open_stage) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/place_report.tcl
+place_lib := $(open_stage) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/spare_kinds.tcl flow/lib/spare_sites.py \
+	flow/lib/place_report.tcl
 
 all: tile-gds tile-abstract top-gds
 
@@ -177,6 +178,7 @@ tile-picture: $(tile_dir)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=ssa_tile FLOW_STAGE=final BUILD_DIR=$(tile_dir) openroad -no_splash -exit flow/lib/picture.tcl
 	@mkdir -p doc/images
 	cp $(tile_dir)/reports/final.png doc/images/ssa_tile.png
+	cp $(tile_dir)/reports/final.spares.png doc/images/ssa_tile_spares.png
 
 # top synthesis
 # The tiles are cells of their placed views here, and the SRAMs cells of the kit's views.
@@ -266,6 +268,7 @@ top-picture: $(top_dir)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=wragby_ssa FLOW_STAGE=final BUILD_DIR=$(top_dir) openroad -no_splash -exit flow/lib/picture.tcl
 	@mkdir -p doc/images
 	cp $(top_dir)/reports/final.png doc/images/wragby_ssa.png
+	cp $(top_dir)/reports/final.spares.png doc/images/wragby_ssa_spares.png
 
 # checks for CI
 signoff_out := build/signoff/ci

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 # Layout figures of both levels
 import argparse
+import glob
+import gzip
 import os
+import re
 import subprocess
 import sys
 
@@ -28,6 +31,53 @@ def fail(message):
     print(f"layout-figures: {message}")
     print("layout-figures: FAIL")
     sys.exit(1)
+
+
+def read_spares(path):
+    spares = []
+    for line in open(path):
+        name, master, kind, x, y, tied, open_output, as_planned = line.rstrip("\n").split("\t")
+        spares.append({"name": name, "master": master, "kind": kind, "x": float(x), "y": float(y),
+                       "tied": tied == "1", "open": open_output == "1", "as_planned": as_planned == "1"})
+    return spares
+
+
+def placed_spares(path):
+    # name -> (master, x, y, orientation) of each spare in a DEF
+    found = {}
+    for match in re.finditer(r"^\s*- (spare_\S+) (\S+) \+ \w+ \( (-?\d+) (-?\d+) \) (\S+)", open(path).read(), re.M):
+        found[match.group(1)] = match.group(2, 3, 4, 5)
+    return found
+
+
+def spare_leakage_uw(masters):
+    # mean VDD leakage over the states of each master at TT, from the kit's Liberty
+    platform = os.environ.get("PLATFORM_DIR", "")
+    total = 0.0
+    for master, count in masters.items():
+        flavour = {"L": "LVT", "R": "RVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+        text = None
+        for group in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA"):
+            paths = sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_{group}_{flavour}_TT_nldm_*.lib*"))
+            if not paths:
+                continue
+            opener = gzip.open if paths[-1].endswith(".gz") else open
+            with opener(paths[-1], "rt") as library:
+                content = library.read()
+            start = content.find(f"cell ({master})")
+            if start >= 0:
+                end = content.find("\n  cell (", start + 1)
+                text = content[start:end if end > 0 else len(content)]
+                break
+        if text is None:
+            fail(f"no Liberty cell {master} at TT under {platform}")
+        values = [float(value) for value, pin in re.findall(
+            r"leakage_power \(\) \{\s*value : ([0-9.eE+-]+);\s*when : [^;]*;\s*related_pg_pin : (\w+);", text)
+            if pin == "VDD"]
+        if not values:
+            fail(f"no leakage of {master} in its Liberty")
+        total += count * sum(values) / len(values) * 1e-6
+    return total
 
 
 # fail on a crash too
@@ -85,6 +135,52 @@ for level in ("ssa_tile", "wragby_ssa"):
     if values["cells"] == 0 or values["synthesized_cells"] == 0:
         fail(f"{level} has no cells in {layout} or {synthesized}")
     values["layout"] = layout
+
+    # check the spares
+    # Each group holds every planned kind, tied and open, and each spare stands where placement put it.
+    spares = read_spares(os.path.join(args.out, f"{level}.spares.tsv"))
+    logic = [tuple(map(float, line.split())) for line in open(os.path.join(args.out, f"{level}.logic.tsv"))]
+    planned = {name[len("spare_planned_"):]: int(count) for name, count in values.items() if name.startswith("spare_planned_")}
+    limit = values.get("spare_reach_limit_um", 0)
+    groups = sorted({spare["name"].split("_")[1] for spare in spares})
+    if not planned or limit <= 0:
+        fail(f"{report} has no planned spare kinds or reach")
+    if not spares:
+        problems.append(f"{level} has no spare cells")
+    for kind, count in planned.items():
+        for group in groups:
+            found = sum(1 for spare in spares if spare["kind"] == kind and spare["name"].split("_")[1] == group)
+            if found != count:
+                problems.append(f"{level} spare group {group} holds {found} of {count} {kind}")
+    for spare in spares:
+        for flag, text in (("tied", "an input off its group's tie net"), ("open", "an output in use"),
+                           ("as_planned", "a master other than planned")):
+            if not spare[flag]:
+                problems.append(f"{level} spare {spare['name']} ({spare['master']}) has {text}")
+    placement = f"build/{level}/place.def"
+    if os.path.abspath(layout) != os.path.abspath(placement):
+        if not os.path.isfile(placement):
+            fail(f"{placement} is missing, so the spares' locations cannot be compared")
+        before, after = placed_spares(placement), placed_spares(layout)
+        moved = [name for name in sorted(set(before) | set(after)) if before.get(name) != after.get(name)]
+        if moved:
+            problems.append(f"{level}: {len(moved)} spares differ from placement, such as {moved[0]}: "
+                            f"{before.get(moved[0])} against {after.get(moved[0])}")
+    reach = {}
+    for kind in planned:
+        sites = [(spare["x"], spare["y"]) for spare in spares if spare["kind"] == kind]
+        if not sites or not logic:
+            reach[kind] = float("inf")
+            continue
+        reach[kind] = max(min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites) for x, y in logic)
+    beyond = [f"{kind} {distance:.1f} um" for kind, distance in reach.items() if distance > limit]
+    if beyond:
+        problems.append(f"{level} has logic cells beyond the {limit:.0f} um reach of a spare: " + ", ".join(beyond))
+    masters = {}
+    for spare in spares:
+        masters[spare["master"]] = masters.get(spare["master"], 0) + 1
+    values.update(spare_groups=len(groups), spare_reach=reach, spare_leakage_uw=spare_leakage_uw(masters) if masters else 0.0,
+                  spare_slvt=sum(1 for spare in spares if spare["master"].endswith("_SL")))
     figures[level] = values
 
 # print each level
@@ -104,9 +200,22 @@ for level, values in figures.items():
     for name in sorted(key for key in values if key.endswith("_register_file_area_um2")):
         rows.append((f"{name.split('_register')[0]} register file",
                      f"{100 * values[name] / values['cell_area_um2']:9.2f} %   of the cell area ({values[name]:.1f} um2)"))
+    spares = values["spare_cells"]
+    worst = max(values["spare_reach"].items(), key=lambda item: item[1]) if values["spare_reach"] else ("none", 0.0)
+    logic_area = values["cell_area_um2"] - values["spare_area_um2"]
+    rows += [
+        ("spare cells", f"{spares:9.0f}     ({values['spare_groups']} groups, {100 * spares / values['cells']:.2f} % of the cells, "
+                        f"{values['spare_area_um2']:.1f} um2)"),
+        ("spare reach", f"{worst[1]:9.1f} um  (worst kind {worst[0]}; limit {values['spare_reach_limit_um']:.0f} um)"),
+        ("spare leakage at TT", f"{values['spare_leakage_uw']:9.3f} uW  (mean over the Liberty states)"),
+        ("without spares", f"{values['cells'] - spares:9.0f} cells, {logic_area:.1f} um2, utilization "
+                           f"{values['utilization_pct'] - 100 * values['spare_area_um2'] / values['core_area_um2']:.2f} %, "
+                           f"SLVT share {100 * (values['slvt_cells'] - values['spare_slvt']) / (values['cells'] - spares):.2f} %"),
+    ]
     print(f"layout-figures: {level} ({values['layout']})")
     for label, text in rows:
         print(f"    {label:26}{text}")
+    print("    spare reach by kind      " + ", ".join(f"{kind} {distance:.1f}" for kind, distance in values["spare_reach"].items()))
     if slvt > MAX_SLVT_PCT:
         problems.append(f"SLVT share of {level} is {slvt:.2f} %, over {MAX_SLVT_PCT:.0f}")
 

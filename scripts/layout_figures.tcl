@@ -36,6 +36,46 @@ foreach inst [$block getInsts] {
     }
 }
 
+# list the spare cells and the logic they serve
+# A spare keeps every input on its own group's tie net and its outputs open. Its location is compared with
+# the placement stage's by the caller.
+source flow/lib/spare_kinds.tcl
+set planned [dict create tie_low TIELOx1_ASAP7_75t_L tie_high TIEHIx1_ASAP7_75t_L]
+foreach {kind master_name count} $spare_kinds { dict set planned $kind $master_name }
+set spare_cells 0
+set spare_area 0.0
+set spare_table [open [file rootname $report_file].spares.tsv w]
+set logic_table [open [file rootname $report_file].logic.tsv w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+        || [regexp {^(FILLER|DECAP|TAP)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set center_x [expr {($x + [$master getWidth] / 2.0) / $dbu}]
+    set center_y [expr {($y + [$master getHeight] / 2.0) / $dbu}]
+    if {![regexp {^spare_([0-9]+)_(.+)_([0-9]+)$} [$inst getName] -> group kind index]} {
+        puts $logic_table [format "%.3f %.3f" $center_x $center_y]
+        continue
+    }
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set tied 1
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni [list spare_${group}_low spare_${group}_high]} { set tied 0 }
+        } elseif {[$iterm isOutputSignal] && [string match tie_* $kind] == 0} {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set open 0 }
+        }
+    }
+    set as_planned [expr {[dict exists $planned $kind] && [dict get $planned $kind] eq [$master getName]}]
+    puts $spare_table [format "%s\t%s\t%s\t%.3f\t%.3f\t%d\t%d\t%d" [$inst getName] [$master getName] $kind \
+        $center_x $center_y $tied $open $as_planned]
+}
+close $spare_table
+close $logic_table
+
 # count the synthesized cells
 # Every standard-cell instance of the synthesized netlist counts, and macros and tiles do not.
 set synthesized 0
@@ -62,6 +102,10 @@ lappend lines "synthesized_cells $synthesized"
 dict for {name pattern} $register_files {
     lappend lines [format "${name}_register_file_area_um2 %.1f" [dict get $areas $name]]
 }
+lappend lines "spare_cells $spare_cells"
+lappend lines [format "spare_area_um2 %.1f" $spare_area]
+lappend lines [format "spare_reach_limit_um %.1f" [expr {[info exists spare_reach] ? $spare_reach : 0}]]
+foreach {kind master_name count} $spare_kinds { lappend lines "spare_planned_$kind $count" }
 set report [open $report_file w]
 puts $report [join $lines \n]
 close $report

@@ -396,7 +396,16 @@ name = "slvt_tile"
 build = "python3 tests/faults/slvt_tile.py"
 command = "make layout-figures"
 says = "layout-figures: SLVT share of ssa_tile is"
-needs = ["build/ssa_tile/final.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def", "build/wragby_ssa/synth.v"]
+needs = ["build/ssa_tile/final.def", "build/ssa_tile/place.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def",
+         "build/wragby_ssa/place.def", "build/wragby_ssa/synth.v"]
+
+[[fault]]
+name = "no_spares"
+build = "python3 tests/faults/no_spares.py"
+command = "make layout-figures"
+says = "layout-figures: ssa_tile has no spare cells"
+needs = ["build/ssa_tile/final.def", "build/ssa_tile/place.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def",
+         "build/wragby_ssa/place.def", "build/wragby_ssa/synth.v"]
 
 [[fault]]
 name = "narrow_metal"

@@ -23,6 +23,16 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 
+# add the spare cells
+# They are sited on the legal placement, since the port buffers still stand at the die's edge before it.
+source flow/lib/spares.tcl
+detailed_placement
+
+# hold the spares where they stand
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+
 # repair setup on the legal placement
 estimate_parasitics -placement
 repair_timing -setup

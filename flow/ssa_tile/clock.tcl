@@ -19,6 +19,11 @@ set clock_max_skew 60
 set clock_tree_args {}
 source tools/hooks/clock_tree.tcl
 
+# hold the spare flip-flops
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # time the ports against the tree
 # The port budgets count from the mean arrival at the registers once the tree exists, so the constraints
 # are read again.

@@ -44,6 +44,15 @@ set scan_domains {clk {0 1}}
 set place_density 0.74
 set place_options {}
 
+# spare cells
+# A group is seeded in each 22 um square of the tile, sixteen in all, and moved to the centre of the cells it
+# serves, so that no logic cell lies farther than 22 um from one at placement. Legalization and later
+# buffers took that to about 26 um for the farthest spare of a kind, within the 30 um that a metal fix in the
+# tile may run on M2 to M5. The groups come to about 1.2% of the placed cells.
+set spare_pitch 22
+set spare_site_reach 22
+set spare_reach 30
+
 # reports
 # The register files are kept as modules in synthesis, so their cells carry their instance names. The window
 # read probe runs from the window halves through the PE read multiplexers to the product registers.

@@ -44,6 +44,11 @@ set clock_max_slew 55
 set clock_tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
 source tools/hooks/clock_tree.tcl
 
+# hold the spare flip-flops
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # hang each SRAM on the nearest leaf of the clk register tree
 # A leaf is a tree net that clocks flip-flops of the top and reaches the clk port through buffers alone.
 # A leaf behind a clock gate would gate the SRAM's clock, which the equivalence check caught once.

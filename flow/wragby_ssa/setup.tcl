@@ -59,6 +59,16 @@ set scan_blocks {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 
 set place_density 0.60
 set place_options {-keep_resize_below_overflow 0}
 
+# spare cells
+# The top's logic is spread thin through the band and the channels between the tiles, so a group is seeded in
+# each 60 um square that holds logic, and groups are added until no logic cell lies farther than 34 um from
+# one at placement. Legalization and later buffers took that to about 48 um for the farthest spare of a kind,
+# within the 50 um that a metal fix at the top may run on M2 to M7. That takes about 1.7% of the placed cells,
+# more than the usual 1%, because of that spread.
+set spare_pitch 60
+set spare_site_reach 34
+set spare_reach 50
+
 # reports
 set register_files {}
 set path_probes {}
