@@ -231,23 +231,23 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ssa_tile -halo [
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 # join the SRAM rails from M5
+# The SRAMs' grid halo is 1 um above and below them, half the placement halo. With 2 um there the core's M5
+# straps began on the first rail beyond the halo and could not take a via on it, which left that rail unfed
+# for 22 um. The pin edges keep 2 um, since straps 1 um from the pins put via stacks across their escapes
+# and overflowed global routing in the staging channel (run 016).
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
-    -halo [lrepeat 4 $macro_halo]
+    -halo $grid_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
-# keep cells off VDD rails that no strap reaches
-# Where a macro's halo cuts the M5 straps short, the first rail beyond it can be left without a via over
-# tens of microns. The row above the staging SRAMs' halo was fed only along 17 um of M1 and M2 rail and
-# read 2.77% of static drop (the worst of the block). Rows along any VDD rail stretch more than
-# rail_feed_reach from its nearest via are kept free of cells. The VSS stretches lie in the channel between
-# the staging SRAMs, where the routes are densest, and blocking them overflowed global routing there; VSS
-# reads 2.03% with them.
+# find rail stretches that no via feeds
+# A stretch of M2 rail farther than rail_feed_reach from its nearest M2 via is reported, and the floorplan
+# stops if one is found.
 set rail_feed_reach 8.1
-set feed_blockages 0
-foreach net_name {VDD} {
+set unfed 0
+foreach net_name {VDD VSS} {
     set rails {}
     set vias {}
     foreach wire [[$block findNet $net_name] getSWires] {
@@ -271,7 +271,6 @@ foreach net_name {VDD} {
         }
     }
     set reach [expr {round($rail_feed_reach * $dbu)}]
-    set row_height [expr {round(0.27 * $dbu)}]
     foreach rail $rails {
         lassign $rail x0 y0 x1 y1
         set feeds [expr {[dict exists $by_rail $rail] ? [lsort -integer [dict get $by_rail $rail]] : {}}]
@@ -280,33 +279,14 @@ foreach net_name {VDD} {
             set start [expr {max($x0, [lindex $edges [expr {$index - 1}]] + $reach)}]
             set end [expr {min($x1, [lindex $edges $index] - $reach)}]
             if {$end <= $start} continue
-            set middle [expr {($y0 + $y1) / 2}]
-            set bottom [expr {$middle - $row_height}]
-            set top [expr {$middle + $row_height}]
-
-            # leave the taps out of the blockage
-            set taps {}
-            foreach inst [$block getInsts] {
-                if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-                set box [$inst getBBox]
-                if {[$box xMax] > $start && [$box xMin] < $end && [$box yMax] > $bottom && [$box yMin] < $top} {
-                    lappend taps [list [$box xMin] [$box xMax]]
-                }
-            }
-            set left $start
-            foreach tap [lsort -integer -index 0 $taps] {
-                lassign $tap tap_left tap_right
-                if {$tap_left > $left} { odb::dbBlockage_create $block $left $bottom $tap_left $top }
-                set left [expr {max($left, $tap_right)}]
-            }
-            if {$end > $left} { odb::dbBlockage_create $block $left $bottom $end $top }
-            incr feed_blockages
-            puts [format "floorplan: %s rail at y %.3f unfed from x %.3f to %.3f, rows kept free" $net_name \
-                [expr {$middle / double($dbu)}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
+            incr unfed
+            puts [format "floorplan: %s rail at y %.3f unfed from x %.3f to %.3f" $net_name \
+                [expr {($y0 + $y1) / 2.0 / $dbu}] [expr {$start / double($dbu)}] [expr {$end / double($dbu)}]]
         }
     }
 }
-puts "floorplan: $feed_blockages row stretches kept free of cells"
+puts "floorplan: $unfed rail stretches beyond $rail_feed_reach um of a via"
+if {$unfed} { error "floorplan: $unfed rail stretches unfed" }
 
 # swap in scan flops
 source flow/lib/scan_swap.tcl

@@ -25,6 +25,7 @@ set band_margin 8.1
 set sram_channel 8.1
 set staging_channel 16.2
 set macro_halo 2.0
+set grid_halo {2.0 1.0 2.0 1.0}
 set tap_distance 25
 
 # pins
