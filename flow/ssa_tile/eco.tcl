@@ -9,9 +9,10 @@ source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
 # repair the last misses on extracted wires
-# Setup keeps 2 ps in hand. Hold keeps half the placement margin, for flat timing at the top.
+# Setup keeps 20 ps in hand, so that the tile keeps at least 10 ps at sign-off for a later metal fix. Hold
+# keeps half the placement margin, for flat timing at the top.
 set eco_rounds 3
-set eco_setup_margin 2
+set eco_setup_margin 20
 set eco_hold_margin [expr {$hold_margin / 2}]
 source tools/hooks/routed_repair.tcl
 

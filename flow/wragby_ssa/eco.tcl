@@ -9,11 +9,11 @@ source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
 # set the repair margins
-# Setup keeps 12 ps in hand, because sign-off read the stream inputs 9 ps worse than this stage did
-# (run 010). Hold keeps half the placement margin.
-set eco_rounds 3
-set eco_setup_margin 12
-set eco_hold_margin [expr {$hold_margin / 2}]
+# Setup keeps 20 ps and hold 15 ps in hand, because sign-off read both up to 9 ps worse than this stage did
+# (runs 010 and 014), and the block should keep 10 ps of each for a later metal fix.
+set eco_rounds 5
+set eco_setup_margin 20
+set eco_hold_margin 15
 
 # extract the routed layout
 source tools/hooks/extract.tcl
