@@ -3,7 +3,7 @@ Wragby-SSA specification
 
 Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro that runs ``clk`` at 1.4 GHz (714 ps) at the slow corner (SS, 0.63 V, 100 C). Its ports and registers are in :doc:`interface`.
 
-The engine is built from eight identical compute tiles (``ssa_tile``, instances ``u_tile_0`` to ``u_tile_7``) under the top level ``wragby_ssa``. The top holds fourteen SRAM macros, the stream ports, the sequencer and the AHB-Lite slave. ``COLUMNS`` is the number of PE columns per tile. It is 4, and 2 or 3 are also accepted.
+The engine is built from eight identical compute tiles (``ssa_tile``, instances ``u_tile_0`` to ``u_tile_7``) under the top level ``wragby_ssa``. The top holds fourteen SRAM macros, the stream ports, the sequencer and the AHB-Lite slave. ``COLUMNS`` is the number of PE columns per tile, and it is 4. The tile's RTL also elaborates at 2 or 3, but the top is written for 4 only, so a block built at 2 or 3 is a later derivative. Any other value stops elaboration.
 
 Number formats
 --------------
