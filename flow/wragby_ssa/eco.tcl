@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 
 # set the repair margins
 # Setup keeps 20 ps and hold 15 ps in hand, because sign-off read both up to 9 ps worse than this stage did
-# (runs 010 and 014), and the block should keep 10 ps of each for a later metal fix.
-set eco_rounds 5
+# (runs 010 and 014), and the block should keep 10 ps of each for a later metal fix. Eight rounds left one
+# net over the slew limit where five left nine (run 016).
+set eco_rounds 8
 set eco_setup_margin 20
 set eco_hold_margin 15
 
@@ -67,6 +68,49 @@ if {[llength $trimmed]} {
 
 # repair the last misses on extracted wires
 source tools/hooks/routed_repair.tcl
+
+# mend the last slew misses
+# The routed repair left a scan net over the library's 320 ps slew limit by 22 ps (run 016). Each such net
+# gets a BUFx4 beside its driver. Only the new buffers are legalized, and only the split nets are routed
+# again.
+source tools/hooks/extract.tcl
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets [dict create]
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] 1
+}
+puts "eco: [dict size $slow_nets] nets over the slew limit"
+if {[dict size $slow_nets]} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend fixed $inst }
+    }
+    global_route -start_incremental
+    dict for {name value} $slow_nets {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name slew_fix -net_name slew_fix
+    }
+    detailed_placement
+    foreach inst $fixed { $inst setPlacementStatus PLACED }
+    foreach inst [$block getInsts] {
+        if {![string match slew_fix* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
 
 source flow/lib/save.tcl
 source flow/lib/routed_report.tcl
