@@ -187,7 +187,13 @@ def trace_module(module, block_chains):
                     raise NetlistError(f"scan_out[{part}] of {name} is open")
         chains.append({"flops": flops, "parity": parity, "inverters": inverters, "blocks": passed,
                        "clocks": sorted(str(clock) for clock in clocks)})
-    outside = scan_flops - placed
+    # leave the spares out
+    # Spare scan flip-flops stand outside the chains by design, with every input tied (specification, section
+    # Spare cells). They are counted apart, and any other flop outside a chain still fails.
+    spares = {flop for flop in scan_flops - placed if flop.startswith("spare_")}
+    if spares:
+        print(f"scan-sim: {module.name}: {len(spares)} spare scan flops stand outside the chains")
+    outside = scan_flops - placed - spares
     return chains, outside
 
 

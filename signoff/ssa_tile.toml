@@ -49,6 +49,8 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # own checks, each seen to fail on a damaged copy
+# A trial folder is made by a make call of its own, because make signoff runs under -j2, and one call would
+# start the check before the folder it reads is made.
 # signoff's copy of the project holds none of build/signoff, so the hand-off fault reads the tile's final
 # database extracted by the flow (make trial-signoff-ssa_tile) in place of the tile's sign-off run.
 [[fault]]
@@ -60,6 +62,6 @@ says = "reset: drain_result_valid is unknown"
 [[fault]]
 name = "handoff_ff_net"
 build = "make trial-signoff-ssa_tile THREADS=4 && python3 tests/faults/drop_net.py"
-command = "make trial-signoff-ssa_tile handoff THREADS=4 HANDOFF_LEVELS=ssa_tile HANDOFF_SIGNOFF=build/trial_signoff HANDOFF_DIR=build/trial_handoff"
+command = "make trial-signoff-ssa_tile THREADS=4 && make handoff THREADS=4 HANDOFF_LEVELS=ssa_tile HANDOFF_SIGNOFF=build/trial_signoff HANDOFF_DIR=build/trial_handoff"
 says = "FF: 1 loaded nets without parasitics in ssa_tile_ff.spef"
 needs = ["build/ssa_tile/final.odb", "build/ssa_tile/final.v", "build/ssa_tile/final.gds"]

@@ -374,6 +374,8 @@ from = ["u_bridge.sbank_c"]
 reason = "status bank, loaded only while the loop is idle and read under the synchronized status request"
 
 # own checks, each seen to fail on a damaged copy
+# A trial folder is made by a make call of its own, because make signoff runs under -j2, and one call would
+# start the check before the folder it reads is made.
 # Each damages a built file of the tile, which the top's run finds complete. signoff's copy of the project
 # holds none of build/signoff, so flat timing reads both levels' final databases extracted by the flow
 # (make trial-signoff-LEVEL) in place of their sign-off runs.
@@ -387,7 +389,7 @@ needs = ["build/ssa_tile/final.v", "build/wragby_ssa/final.v"]
 [[fault]]
 name = "flat_tile_caps"
 build = "make trial-signoff-ssa_tile trial-signoff-wragby_ssa THREADS=4 && python3 tests/faults/scale_caps.py"
-command = "make trial-signoff-ssa_tile trial-signoff-wragby_ssa flat-timing THREADS=4 TILE_SIGNOFF=build/trial_signoff/ssa_tile TOP_SIGNOFF=build/trial_signoff/wragby_ssa"
+command = "make trial-signoff-ssa_tile trial-signoff-wragby_ssa THREADS=4 && make flat-timing THREADS=4 TILE_SIGNOFF=build/trial_signoff/ssa_tile TOP_SIGNOFF=build/trial_signoff/wragby_ssa"
 says = "flat-timing: setup WNS"
 needs = ["build/ssa_tile/final.odb", "build/ssa_tile/final.v", "build/wragby_ssa/final.odb", "build/wragby_ssa/final.v"]
 
