@@ -204,8 +204,18 @@ proc reaches_port {net port} {
     return 0
 }
 set faults {}
-set scan_flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
-set plain_flops [lmap inst [$block getInsts] { expr {[regexp {^DFF} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+# leave the spares out
+# Spare flip-flops stand outside the chains with their inputs tied, and the spare with a reset has no scan
+# twin in the kit (specification, section Spare cells). They are counted apart.
+set spare_flops [lmap inst [$block getInsts] {
+    expr {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set scan_flops [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
+set plain_flops [lmap inst [$block getInsts] {
+    expr {[regexp {^DFF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
 foreach inst $plain_flops { lappend faults "[$inst getName] is a [[$inst getMaster] getName] without scan" }
 set note ""
 if {$stage ne "floorplan" && $scan_chains > 0} {
@@ -257,6 +267,7 @@ if {$stage ne "floorplan" && $scan_chains > 0} {
 } else {
     set note " ([llength $scan_flops] flops, not stitched at the $stage stage)"
 }
+if {[llength $spare_flops]} { append note ", [llength $spare_flops] spare flops outside the chains" }
 result scan $faults $note
 
 puts "check_floorplan: $passed passed, $failed failed"
