@@ -268,7 +268,6 @@ top-picture: $(top_dir)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=wragby_ssa FLOW_STAGE=final BUILD_DIR=$(top_dir) openroad -no_splash -exit flow/lib/picture.tcl
 	@mkdir -p doc/images
 	cp $(top_dir)/reports/final.png doc/images/wragby_ssa.png
-	cp $(top_dir)/reports/final.spares.png doc/images/wragby_ssa_spares.png
 
 # checks for CI
 signoff_out := build/signoff/ci

@@ -173,3 +173,58 @@ These findings came from the first routed layouts of both levels and their sign-
      - low
      - The specification and the interface state that it is undefined until the first drain after a reset.
      - the documents
+
+Review of release 1.0
+---------------------
+
+These findings came from the review of release 1.0 (run 015). Release 1.1 takes them together with the spare cells, and ``runs/016-release-1.1.rst`` holds the runs behind each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's worst drop was cured by keeping rows empty along VDD rails that no strap fed above the staging SRAMs' halo, and the VSS rails of the same kind were left unfed.
+     - medium
+     - The SRAMs' grid halo is 1 um above and below them and 2 um at their pin edges, so the core's M5 straps reach the first rail beyond the 2 um placement halo and drop a via on it. The row blockages are gone, and the floorplan stops if any VDD or VSS rail stretch lies more than 8.1 um from a via. A 1 um halo on every side also fed the rails but put via stacks across the SRAM pins' escapes and left 1,388 router markers in the staging channel. The top now reads 1.37% (VDD) and 1.64% (VSS) against 1.84% and 1.94%.
+     - sign-off ``ir`` of the top, the floorplan's rail check (seen to stop on the 2 um halo), the drop by layer in run 016
+   * - D2
+     - Top setup +3.7 ps at SS and hold +6.4 ps at FF are thin for a base that will take metal ECOs.
+     - medium
+     - Open in part. Both ECOs keep more in hand (tile setup 20 ps, top setup 20 and hold 15 ps), and the top's ECO ends with a slew repair. Three attempts at the stream ports' cause were made (run 016) and none was kept: stream inputs repaired to zero hold before routing, the stream registers' clock gates hung one level up the tree, and an ECO hold repair of the stream inputs. The best sign-off figures are setup +14.7 ps (SS) and hold +9.6 ps (FF) at the top, and +39.0 ps and +16.3 ps in the tile. Flat timing misses hold on four stream inputs by 0.6 ps, which is still open.
+     - sign-off ``slack`` of both levels
+   * - D3
+     - The top's ECO took back 100 hold buffers from stream inputs, put there before routing with a 20 ps margin.
+     - medium
+     - Open in part. The clock stage put 382 hold buffers on 279 stream inputs and global routing 257 more. Both repair on estimates, which placed the gated stream registers' clock against the mean arrival 7 to 20 ps off extraction, in either direction from run to run. Repairing these inputs to zero before routing left them 21 ps short of hold in one run, which the routed repair could not mend, so the margin stays. In release 1.1 the stream inputs keep 12.6 to 46.9 ps of hold at FF after the ECO, and the ECO took none back.
+     - the ECO's log line, the stream slack probe of run 016
+   * - D4
+     - The DRC deck draws a sample of windows, and only two rules are checked over the rest.
+     - medium
+     - The deck was run on release 1.1's GDS with other draws, seeds 1 to 4 for the top and 1 and 2 for the tile. Every draw found no judged marker (214 of 1,066 windows a draw at the top, 36 of 63 in the tile).
+     - ``runs/016-release-1.1.rst``
+   * - D5
+     - The specification said that ``COLUMNS`` of 2 or 3 is accepted, but only the tile elaborates at those values.
+     - low
+     - The specification says that the top is written for 4 only and that a block at 2 or 3 is a later derivative.
+     - the specification
+   * - D6
+     - The mutant on bit 12 of ``u_seq.activation_tile`` survived.
+     - low
+     - The top bench's ``long_layer`` test runs a layer of 4,097 output tiles at K = 16 after ``dense_rate`` and checks every result beat, the beat counts and ``DONE``.
+     - sign-off ``mutants`` of the top (the mutant is caught by ``test=dense_rate,then=long_layer``)
+   * - D7
+     - The hand-off check compared port timing with flat timing at SS only.
+     - low
+     - Hold at FF is compared too, within 6 ps, and each corner's view is written in a session of its own, which the script now enforces.
+     - ``make handoff-check``
+   * - D8
+     - The project's own checks were shown to fail on a bad input once, by hand.
+     - low
+     - Each is a ``[[fault]]`` of a sign-off configuration: reset simulation and hand-off read-back in the tile's, scan shift, flat timing, layout figures (SLVT share and spare cells) and metal width in the top's.
+     - sign-off ``faults`` of both levels

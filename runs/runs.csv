@@ -29,3 +29,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 014,f77c354,wragby_ssa,sign-off (PASS),3.7,0.0,6.4,n/a,0,4129.1,29279
 015,6691556,ssa_tile,release sign-off (PASS),38.7,0.0,16.1,n/a,0,4114.2,26077
 015,6691556,wragby_ssa,release sign-off (PASS),3.7,0.0,6.4,n/a,0,4129.1,29279
+016,becae6b,ssa_tile,sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
+016,becae6b,wragby_ssa,sign-off (FAIL: faults; checks: flat timing),14.7,0.0,9.6,n/a,0,4314.4,31037

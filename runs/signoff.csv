@@ -1,29 +1,29 @@
 name,figure,value
-ssa_tile,cell_area_um2,4114.23
+ssa_tile,cell_area_um2,4164.56
 ssa_tile,core_area_um2,5496.54
 ssa_tile,die_area_um2,5824.77
 ssa_tile,excepted_endpoints,0
 ssa_tile,exceptions,4
-ssa_tile,hold_slack_ns,0.016098
+ssa_tile,hold_slack_ns,0.016301
 ssa_tile,period_ns,0.714
-ssa_tile,power_mw,3.69222
-ssa_tile,setup_slack_ns,0.038748
+ssa_tile,power_mw,3.75786
+ssa_tile,setup_slack_ns,0.039028
 ssa_tile,synth_cells,21785
 ssa_tile,timed_endpoints,21438
-ssa_tile,wire_length_um,133162
+ssa_tile,wire_length_um,134551
 wragby_ssa,bench_backpressure_cycles,6621
 wragby_ssa,bench_dense_output_tile_cycles,256
 wragby_ssa,bench_output_tile_cycles,128
-wragby_ssa,cell_area_um2,4129.13
+wragby_ssa,cell_area_um2,4314.44
 wragby_ssa,core_area_um2,101397
 wragby_ssa,die_area_um2,104245
 wragby_ssa,excepted_endpoints,788
 wragby_ssa,exceptions,16
-wragby_ssa,hold_slack_ns,0.006351
+wragby_ssa,hold_slack_ns,0.009633
 wragby_ssa,max_delays_ns,0.714
 wragby_ssa,period_ns,0.714
-wragby_ssa,power_mw,149.028
-wragby_ssa,setup_slack_ns,0.003732
-wragby_ssa,synth_cells,13253
+wragby_ssa,power_mw,149.655
+wragby_ssa,setup_slack_ns,0.014693
+wragby_ssa,synth_cells,13257
 wragby_ssa,timed_endpoints,29057
-wragby_ssa,wire_length_um,621454
+wragby_ssa,wire_length_um,643290
