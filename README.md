@@ -4,34 +4,43 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-Both levels are signed off. `make signoff` on a clean checkout of commit f77c354 gave SIGNOFF PASS for `ssa_tile` and `wragby_ssa`, and the project's own checks passed (run 014, `runs/014-closure.rst`). The figures below come from that run. **Release 1.0 is commit 6691556**: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it gave SIGNOFF PASS for both levels under the release bars, every figure equal to the record, and the checks passed (run 015, `runs/015-release.rst`). The RTL is frozen at 390d3cd (run 012), with the changes that run 014 records.
+Release 1.1 adds spare cells to both levels and takes the review of release 1.0, and it is **not signed off**. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit becae6b (run 016, `runs/016-release-1.1.rst`) gave SIGNOFF PASS for `ssa_tile` (28 checks). For `wragby_ssa` 29 checks passed and `faults` failed, and `make checks` failed on flat timing. Both failures have one cause. Flat timing, which reads the top's netlist and the tiles' together, misses hold by 0.6 ps on four activation inputs at SS and FF, and by 2.2 ps on the flow's own extraction, which the `flat_tile_caps` fault reads. The top alone meets hold there by +9.6 ps at FF. In flat timing the SDC's reference register for the stream budgets is a tile flip-flop (the one nearest the mean over every flip-flop, the tiles' included), while sign-off and the integration notes count the budgets from the top's own flip-flops. Which of the two the budgets should follow has not been decided, so the item stays open (see *Open items*). **Release 1.0 remains commit 6691556** (run 015), signed off at both levels.
 
 ## Targets and results
 
-Every figure is from run 014 at commit f77c354 (`make signoff`, clean checkout) unless the last column names another run.
+Every figure is from run 016, `make signoff` on a clean checkout of commit becae6b (`--record`), unless the last column names another run. Spare cells are included in every figure.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +38.7 ps (SS), hold +16.1 ps (FF) | setup +3.7 ps (SS), hold +6.4 ps (FF); flat timing setup +10.0 ps (SS), hold +6.4 ps (FF) | 014 |
-| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 014 |
-| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | 014 |
-| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met | met; port register skew 27.8 ps (SS) against 35.7 | 014 |
-| clock pin slew | at most 60 ps at TT | 24.9 ps | 34.2 ps | 014 |
-| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh M5 to M9, supply pins on M9 | 014 |
-| insertion delay | at most 650 ps to any flip-flop, tiles included | 161.0 ps alone | 321.7 to 370.8 ps at SS on flat timing | 014 |
-| skew | 60 ps in a tile, 120 ps block-wide | 24.5 ps alone | 49.2 ps block-wide and 25.5 ps in each tile at SS on flat timing | 014 |
-| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 014 |
-| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.127% | 1.84% VDD, 1.94% VSS; 2.07% with the tile's | 014 |
-| power at the sustained workload | reported | 3.69 mW (TT) | 149.0 mW (TT), an estimate: SRAMs at their typical Liberty power plus 3 mW each | 014 |
-| SLVT share | at most 25% of cells | 11.4% | 5.6%, and 10.7% over the whole block | 014 |
-| utilization | 68% at the start of placement | 67.8% at the floorplan, 75.3% routed | 70.4% | 014 |
-| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 014 |
-| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn) | 0 and 0 (214 of 1,066 windows drawn); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 014 |
-| window read ports | worst slack at SS, reported | +43.9 ps alone (the tile's final stage report) | +49.8 ps at SS on flat timing | 014 |
-| register files | share of tile cell area, reported | 34.1% (accumulator 27.5%, window 6.5%) | | 014 |
-| cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,077 placed | 13,253 synthesized, 29,279 placed; 237,895 placed in the whole block | 014 |
+| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +14.7 ps (SS), hold +9.6 ps (FF); flat timing setup +12.3 ps (SS), hold -0.6 ps (SS and FF), a miss | 016 |
+| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 016 |
+| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | 016 |
+| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met; port register skew 11.8 ps (SS) | met; port register skew 15.1 ps (SS) against 35.7 | 016 |
+| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.3 ps | 016 |
+| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh M5 to M9, supply pins on M9 | 016 |
+| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 334.7 to 380.8 ps at SS on flat timing | 016 |
+| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 46.1 ps block-wide and 28.2 ps in each tile at SS on flat timing | 016 |
+| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 016 |
+| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.64% VSS; 1.81% with the tile's | 016 |
+| power at the sustained workload | reported | 3.76 mW (TT), of which the spares leak 0.28 uW | 149.7 mW (TT), an estimate: SRAMs at their typical Liberty power plus 3 mW each; the spares leak 0.47 uW | 016 |
+| SLVT share | at most 25% of cells | 11.2% (11.4% without the spares) | 7.1% (7.2% without the spares), and 10.7% over the whole block | 016 |
+| utilization | 68% at the start of placement | 67.8% at the floorplan, 76.2% routed (75.5% without the spares) | 70.6% (70.5% without the spares) | 016 |
+| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 016 |
+| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups (1.15%), farthest 25.0 um | 513 in 27 groups (1.65%), farthest 48.8 um | 016 |
+| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2) | 0 and 0 (214 of 1,066 windows drawn, and seeds 1 to 4, 0 markers each); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 016 |
+| window read ports | worst slack at SS, reported | +45.8 ps alone (the tile's final stage report) | +45.5 ps at SS on flat timing | 016 |
+| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | 016 |
+| cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,458 placed (26,154 without the spares) | 13,257 synthesized, 31,037 placed (30,524 without the spares); 242,701 placed in the whole block | 016 |
 
-The top's setup slack at SS is thin (+3.7 ps), and the SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
+The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
+
+## Spare cells
+
+Both levels carry spare cells for a fix in metal alone: groups of inverters, buffers, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, an AO22 as a multiplexer, two scan flip-flops and a flip-flop with reset, each with its own tie cells. Their inputs are tied, their outputs open, and no repair step may touch them. The mix, the grouping, the reach and the choice to tie the flip-flops' clock pins are in the specification (section *Spare cells*), and `make layout-figures` checks them on the final layouts.
+
+<img src="doc/images/ssa_tile_spares.png" width="360" alt="The tile's sixteen spare groups, every other standard cell left out">
+
+The picture shows the tile with every standard cell but the spares left out. The top's groups are too small to draw at the scale of its picture, and `make layout-figures` lists where they stand.
 
 ## Building
 
@@ -39,7 +48,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,409 s on a clean clone of 6691556) |
+| `.ci/run` | the test command: `make ci` from an empty home (1,318 s on a clean clone of 1a0700d) |
 | `make ci` | the function checks of both levels, the tile to its final layout and the top through its timing ECO, both equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on both levels and the project's own checks (about 70 minutes on 15 cores) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check`, which reads them all back |
@@ -48,7 +57,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff` and `make handoff-check` passed after run 014's `make signoff`, with the top's port timing on its own SS view within 9.3 ps of flat timing (bound 10 ps).
+`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 016, `make handoff` and `make handoff-check` passed on the release 1.1 layouts (16.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`).
 
 ## Contents
 
@@ -67,11 +76,12 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Open items
 
-`signoff/pending` is empty. These weaknesses stand, and none is a miss of a limit:
+`signoff/pending` is empty. These items stand:
 
-- The top's setup slack at SS is +3.7 ps and its hold slack at FF +6.4 ps. A change that moves the stream registers' clock by a few picoseconds can miss again.
-- The top's DRC deck draws 214 of 1,066 windows. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files, and no other rule is checked outside the drawn windows.
-- On the first rows above the lower staging SRAMs, 27 um of VSS rail lies more than 8.1 um from a via, and that sets the top's worst drop (1.94%). Their rows are not kept free, since that overflowed global routing in the channel between the SRAMs.
+- **Flat timing misses hold on the stream inputs.** With the top's and the tiles' netlists read together, hold misses by 0.6 ps on four activation inputs (SS and FF) on the sign-off parasitics, and by 2.2 ps on the flow's extraction. This fails `make checks`, and through the `flat_tile_caps` fault, whose clean run must pass, the top's `faults` check. The top alone meets hold by +9.6 ps. The SDC counts the stream budgets from the register nearest the mean clock arrival, and in a flat netlist that register is a tile flip-flop, about 14 ps earlier for these inputs than the top's own reference. Padding the four inputs in the ECO put the buffers up to 60 um away in the full rows at the band's north edge and cost setup (run 016). Either the flat check must count the budgets from the top's own reference, as `doc/integration.rst` states, or the stream inputs need about 5 ps more hold in the top.
+- The top's hold slack at FF is +9.6 ps, short of the 10 ps aimed at for a base that will take metal fixes, after three attempts at the stream ports' cause (run 016). Setup at SS is +14.7 ps.
+- The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In release 1.1 none is stale, and the ECO took none back.
+- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on release 1.1's layout, with no marker, and `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
-- One control mutant of the top survives on a long counter (`tb/README.rst`).
-- The top's own logic and the tile are well below the requirements' estimates (13,253 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
+- One control mutant of the top survives in the status crossing (`tb/README.rst`). The long-counter mutant is now caught by the `long_layer` run.
+- The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
