@@ -37,7 +37,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 
 # stream interfaces on clk
-set compute [at_mean_arrival clk]
+# Budgets count from the top's own register nearest the mean arrival, as in the top's sign-off, where the tiles
+# are blocks. Flat timing of both levels, whose tile flip-flops would join that mean, names the top's register in
+# ::sdc_reference_clk.
+if {[info exists ::sdc_reference_clk]} {
+    set compute [list -clock clk -reference_pin [get_pins $::sdc_reference_clk]]
+} else {
+    set compute [at_mean_arrival clk]
+}
 set stream_inputs [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}]
 set stream_outputs [get_ports {activation_ready weight_ready result_valid result_data*}]
 set_input_delay {*}$compute -max 375 $stream_inputs

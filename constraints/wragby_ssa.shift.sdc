@@ -35,7 +35,14 @@ source /opt/signoff/sdc.tcl
 
 # tester interface on clk
 # The tester drives and samples every port at 30% of the shift period, so that no endpoint is left open.
-set compute [at_mean_arrival clk]
+# Budgets count from the top's own register nearest the mean arrival, as in the top's sign-off, where the tiles
+# are blocks. Flat timing of both levels, whose tile flip-flops would join that mean, names the top's register in
+# ::sdc_reference_clk.
+if {[info exists ::sdc_reference_clk]} {
+    set compute [list -clock clk -reference_pin [get_pins $::sdc_reference_clk]]
+} else {
+    set compute [at_mean_arrival clk]
+}
 set compute_inputs [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready
                                 scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}]
 set compute_outputs [get_ports {activation_ready weight_ready result_valid result_data*

@@ -125,11 +125,31 @@ for corner in CORNERS:
         report = os.path.join(args.out, f"{mode}_{corner}.txt")
         print(f"flat-timing: timing {mode} at {corner}")
         started = time.time()
-        run("scripts/flat_timing.tcl", {
-            "CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_REPORT": report, "CHECK_TREE": str(int(tree_built)),
+        session = {
+            "CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_TREE": str(int(tree_built)),
             "CHECK_TILE_NETLIST": tile_netlist, "CHECK_TOP_NETLIST": top_netlist,
             "CHECK_TILE_SPEF": spef[corner][0], "CHECK_TOP_SPEF": spef[corner][1],
-        }, os.path.join(args.out, f"{mode}_{corner}.log"))
+        }
+        # choose the top's own reference register in a session of its own, since a budget with a reference pin
+        # can't be set again once the constraints are read
+        reference = ""
+        if tree_built:
+            reference_report = os.path.join(args.out, f"{mode}_{corner}.reference.txt")
+            run("scripts/flat_timing.tcl", {**session, "CHECK_STEP": "reference", "CHECK_REPORT": reference_report},
+                os.path.join(args.out, f"{mode}_{corner}.reference.log"))
+            if not os.path.isfile(reference_report):
+                fail(f"{reference_report} was not written")
+            chosen = dict(line.split(None, 1) for line in open(reference_report).read().splitlines() if line.strip())
+            for name in ("reference_clk", "reference_arrival_ps", "reference_mean_ps", "reference_flops"):
+                if name not in chosen:
+                    fail(f"{reference_report} has no {name}")
+            reference = chosen["reference_clk"].strip()
+            print(f"flat-timing: {mode} at {corner}, clk budgets count from {reference} "
+                  f"({float(chosen['reference_arrival_ps']):.1f} ps; mean of the top's "
+                  f"{int(chosen['reference_flops'])} flip-flops {float(chosen['reference_mean_ps']):.1f} ps)")
+        run("scripts/flat_timing.tcl", {**session, "CHECK_STEP": "time", "CHECK_REPORT": report,
+                                        "CHECK_REFERENCE_CLK": reference},
+            os.path.join(args.out, f"{mode}_{corner}.log"))
         if not os.path.isfile(report):
             fail(f"{report} was not written")
         values = {}

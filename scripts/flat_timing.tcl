@@ -21,14 +21,53 @@ set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == ssa_tile
 if {[llength $tiles] != 8} { error "expected eight ssa_tile instances, found [llength $tiles]" }
 
 # read the top's constraints
-# Port budgets count from the mean register arrival once the trees exist, as in sign-off.
+# Port budgets count from the mean register arrival once the trees exist, as in sign-off. Sign-off of the top
+# takes the mean over the top's own flip-flops, since the tiles are blocks there, so this session names the
+# register that the reference step chose among them.
 set ::clock_tree_built $tree_built
+set step $::env(CHECK_STEP)
+if {$step eq "time" && $tree_built} {
+    set ::sdc_reference_clk $::env(CHECK_REFERENCE_CLK)
+}
 read_sdc constraints/wragby_ssa.$mode.sdc
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
 # read the parasitics of each level
 read_spef $::env(CHECK_TOP_SPEF)
 foreach tile $tiles { read_spef -path $tile $::env(CHECK_TILE_SPEF) }
+
+# choose the reference register of clk
+# The register nearest the mean arrival over the top's own rising-edge flip-flops, each midway between its early
+# and late arrival, as sign-off counts it. Spares with tied clocks are clocked by nothing and drop out.
+if {$step eq "reference"} {
+    if {!$tree_built} { error "no reference register before the clock tree" }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
+        set name [get_full_name $pin]
+        if {[string match u_tile_* $name]} continue
+        set cell [get_property [get_property $pin instance] ref_name]
+        if {![regexp {^(DFF|SDF)} $cell]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+            error "$name has no clock arrival ($early, $late)"
+        }
+        lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {[llength $arrivals] < 100} { error "only [llength $arrivals] of the top's flip-flops are clocked by clk" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+    set ranked [lsort -real -index 0 [lsort -dictionary -index 1 \
+        [lmap item $arrivals { list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0] [lindex $item 1] }]]]
+    lassign [lindex $ranked 0] gap name arrival
+    puts "flat-timing: $mode $corner reference $name at [format %.1f $arrival] ps, mean [format %.1f $mean] ps over [llength $arrivals] flip-flops"
+    set out [open $report_file w]
+    puts $out "reference_clk $name"
+    puts $out "reference_arrival_ps [format %.1f $arrival]"
+    puts $out "reference_mean_ps [format %.1f $mean]"
+    puts $out "reference_flops [llength $arrivals]"
+    close $out
+    exit 0
+}
 
 set lines {}
 proc figure {name value} {
