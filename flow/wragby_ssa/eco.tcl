@@ -19,6 +19,59 @@ set eco_hold_margin 15
 # extract the routed layout
 source tools/hooks/extract.tcl
 
+# bring the stream registers' gated clock forward
+# The activation input registers sit two buffer levels below their clock gate, so their clock arrives about
+# 9 ps after the top's mean at FF, and the stream inputs, whose budgets count from that mean with a minimum
+# input delay of 0, kept only 9.6 ps of hold in sign-off (run 016). Where a gate's registers keep less than
+# the hold margin and stream_guard (ps) from a stream input at FF, the buffers between the gate and its
+# registers take the SLVT cell of the same size. The footprint and pins are the same, so no wire moves. On
+# run 016's routed layout both stream gates qualified (12.1 and 17.5 ps), 31 buffers were swapped, and a
+# sign-off timing run of the result read hold +13.9 ps at FF and setup +15.7 ps at SS.
+set stream_guard 5.0
+set gate_hold [dict create]
+set gate_buffers [dict create]
+foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set register [get_property $pin instance]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
+        set chain {}
+        set gate ""
+        while {1} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} break
+            set cell [get_property $driver instance]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                if {[string match ICG* [get_property $cell ref_name]]} { set gate [get_full_name $cell] }
+                break
+            }
+            lappend chain [get_full_name $cell]
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+        }
+        if {$gate eq "" || ![llength $chain]} continue
+        set slack [expr {[get_property $pin slack_min] * 1.0}]
+        if {![dict exists $gate_hold $gate] || $slack < [dict get $gate_hold $gate]} { dict set gate_hold $gate $slack }
+        foreach name $chain { dict set gate_buffers $gate $name 1 }
+    }
+}
+set swapped 0
+dict for {gate slack} $gate_hold {
+    if {$slack >= $eco_hold_margin + $stream_guard} continue
+    foreach name [dict keys [dict get $gate_buffers $gate]] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
+        if {$faster eq "NULL" || $faster eq $master} continue
+        if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+            error "[$faster getName] and [$master getName] differ in size"
+        }
+        $inst swapMaster $faster
+        incr swapped
+    }
+    puts [format "eco: %s leaves %.1f ps of stream hold at FF, its buffers take SLVT" $gate $slack]
+}
+puts "eco: $swapped clock buffers below stream register gates take SLVT"
+
 # take back hold buffers that the stream inputs no longer need
 # Hold buffers put on a stream input at an earlier stage can outlast the clock arrival that called for them:
 # weight_data[24] kept five, with 58 ps of hold slack at FF, and missed setup at SS, which the repair below
