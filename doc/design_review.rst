@@ -177,7 +177,7 @@ These findings came from the first routed layouts of both levels and their sign-
 Review of release 1.0
 ---------------------
 
-These findings came from the review of release 1.0 (run 015). Release 1.1 takes them together with the spare cells, and ``runs/016-release-1.1.rst`` holds the runs behind each row.
+These findings came from the review of release 1.0 (run 015). Release 1.1 takes them together with the spare cells, and ``runs/016-release-1.1.rst`` and ``runs/017-release-1.1-sign-off.rst`` hold the runs behind each row.
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +196,12 @@ These findings came from the review of release 1.0 (run 015). Release 1.1 takes 
    * - D2
      - Top setup +3.7 ps at SS and hold +6.4 ps at FF are thin for a base that will take metal ECOs.
      - medium
-     - Open in part. Both ECOs keep more in hand (tile setup 20 ps, top setup 20 and hold 15 ps), and the top's ECO ends with a slew repair. Three attempts at the stream ports' cause were made (run 016) and none was kept: stream inputs repaired to zero hold before routing, the stream registers' clock gates hung one level up the tree, and an ECO hold repair of the stream inputs. The best sign-off figures are setup +14.7 ps (SS) and hold +9.6 ps (FF) at the top, and +39.0 ps and +16.3 ps in the tile. Flat timing misses hold on four stream inputs by 0.6 ps, which is still open.
-     - sign-off ``slack`` of both levels
+     - Fixed. Both ECOs keep more in hand (tile setup 20 ps, top setup 20 and hold 15 ps), and the top's ECO ends with a slew repair. Three attempts at the stream ports' cause were not kept (run 016): stream inputs repaired to zero hold before routing, the stream registers' clock gates hung one level up the tree, and an ECO hold repair of the stream inputs. The cause was the stream registers' clock, two buffer levels below their gates and 8.7 ps after the top's mean at FF. The top's ECO now gives the buffers below a stream register gate the SLVT cell of the same footprint where that gate's registers keep less than 20 ps of hold at FF (31 buffers under the activation and weight gates), and no wire moves. Sign-off gives the top setup +15.7 ps (SS) and hold +13.9 ps (FF), and the tile +39.0 and +16.3 ps (run 017). Flat timing gives +15.1 and +13.3 ps, with its stream budgets counted from the top's own reference register as in sign-off.
+     - sign-off ``slack`` of both levels, ``make flat-timing``, the ECO's log lines in run 017
    * - D3
      - The top's ECO took back 100 hold buffers from stream inputs, put there before routing with a 20 ps margin.
      - medium
-     - Open in part. The clock stage put 382 hold buffers on 279 stream inputs and global routing 257 more. Both repair on estimates, which placed the gated stream registers' clock against the mean arrival 7 to 20 ps off extraction, in either direction from run to run. Repairing these inputs to zero before routing left them 21 ps short of hold in one run, which the routed repair could not mend, so the margin stays. In release 1.1 the stream inputs keep 12.6 to 46.9 ps of hold at FF after the ECO, and the ECO took none back.
+     - Open in part. The clock stage put 382 hold buffers on 279 stream inputs and global routing 257 more. Both repair on estimates, which placed the gated stream registers' clock against the mean arrival 7 to 20 ps off extraction, in either direction from run to run. Repairing these inputs to zero before routing left them 21 ps short of hold in one run, which the routed repair could not mend, so the margin stays. In run 016 the stream inputs kept 12.6 to 46.9 ps of hold at FF after the ECO, and the ECO took none back, nor in run 017.
      - the ECO's log line, the stream slack probe of run 016
    * - D4
      - The DRC deck draws a sample of windows, and only two rules are checked over the rest.

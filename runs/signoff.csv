@@ -14,16 +14,16 @@ ssa_tile,wire_length_um,134551
 wragby_ssa,bench_backpressure_cycles,6621
 wragby_ssa,bench_dense_output_tile_cycles,256
 wragby_ssa,bench_output_tile_cycles,128
-wragby_ssa,cell_area_um2,4314.44
+wragby_ssa,cell_area_um2,4285.48
 wragby_ssa,core_area_um2,101397
 wragby_ssa,die_area_um2,104245
 wragby_ssa,excepted_endpoints,788
 wragby_ssa,exceptions,16
-wragby_ssa,hold_slack_ns,0.009633
+wragby_ssa,hold_slack_ns,0.01385
 wragby_ssa,max_delays_ns,0.714
 wragby_ssa,period_ns,0.714
-wragby_ssa,power_mw,149.655
-wragby_ssa,setup_slack_ns,0.014693
+wragby_ssa,power_mw,149.622
+wragby_ssa,setup_slack_ns,0.015671
 wragby_ssa,synth_cells,13257
 wragby_ssa,timed_endpoints,29057
-wragby_ssa,wire_length_um,643290
+wragby_ssa,wire_length_um,642411

@@ -4,33 +4,33 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-Release 1.1 adds spare cells to both levels and takes the review of release 1.0, and it is **not signed off**. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit becae6b (run 016, `runs/016-release-1.1.rst`) gave SIGNOFF PASS for `ssa_tile` (28 checks). For `wragby_ssa` 29 checks passed and `faults` failed, and `make checks` failed on flat timing. Both failures have one cause. Flat timing, which reads the top's netlist and the tiles' together, misses hold by 0.6 ps on four activation inputs at SS and FF, and by 2.2 ps on the flow's own extraction, which the `flat_tile_caps` fault reads. The top alone meets hold there by +9.6 ps at FF. In flat timing the SDC's reference register for the stream budgets is a tile flip-flop (the one nearest the mean over every flip-flop, the tiles' included), while sign-off and the integration notes count the budgets from the top's own flip-flops. Which of the two the budgets should follow has not been decided, so the item stays open (see *Open items*). **Release 1.0 remains commit 6691556** (run 015), signed off at both levels.
+Release 1.1 adds spare cells to both levels and takes the review of release 1.0. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 82caf6a (run 017, `runs/017-release-1.1-sign-off.rst`) gave **SIGNOFF PASS** for `ssa_tile` (28 checks) and `wragby_ssa` (30 checks), and `make checks` passed. The release run of the sign-off command (`--release`) has not yet been run on release 1.1, so **release 1.0 (commit 6691556, run 015) remains the released macro**.
 
 ## Targets and results
 
-Every figure is from run 016, `make signoff` on a clean checkout of commit becae6b (`--record`), unless the last column names another run. Spare cells are included in every figure.
+Every figure is from run 017, `make signoff` on a clean checkout of commit 82caf6a (`--record`), unless the last column names another run. Spare cells are included in every figure.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +14.7 ps (SS), hold +9.6 ps (FF); flat timing setup +12.3 ps (SS), hold -0.6 ps (SS and FF), a miss | 016 |
-| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 016 |
-| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | 016 |
-| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met; port register skew 11.8 ps (SS) | met; port register skew 15.1 ps (SS) against 35.7 | 016 |
-| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.3 ps | 016 |
-| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh M5 to M9, supply pins on M9 | 016 |
-| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 334.7 to 380.8 ps at SS on flat timing | 016 |
-| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 46.1 ps block-wide and 28.2 ps in each tile at SS on flat timing | 016 |
-| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 016 |
-| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.64% VSS; 1.81% with the tile's | 016 |
-| power at the sustained workload | reported | 3.76 mW (TT), of which the spares leak 0.28 uW | 149.7 mW (TT), an estimate: SRAMs at their typical Liberty power plus 3 mW each; the spares leak 0.47 uW | 016 |
-| SLVT share | at most 25% of cells | 11.2% (11.4% without the spares) | 7.1% (7.2% without the spares), and 10.7% over the whole block | 016 |
-| utilization | 68% at the start of placement | 67.8% at the floorplan, 76.2% routed (75.5% without the spares) | 70.6% (70.5% without the spares) | 016 |
-| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 016 |
-| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups (1.15%), farthest 25.0 um | 513 in 27 groups (1.65%), farthest 48.8 um | 016 |
-| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2) | 0 and 0 (214 of 1,066 windows drawn, and seeds 1 to 4, 0 markers each); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 016 |
-| window read ports | worst slack at SS, reported | +45.8 ps alone (the tile's final stage report) | +45.5 ps at SS on flat timing | 016 |
-| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | 016 |
-| cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,458 placed (26,154 without the spares) | 13,257 synthesized, 31,037 placed (30,524 without the spares); 242,701 placed in the whole block | 016 |
+| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +15.7 ps (SS), hold +13.9 ps (FF); flat timing setup +15.1 ps (SS), hold +13.3 ps (FF) | 017 |
+| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 017 |
+| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | 017 |
+| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met; port register skew 11.8 ps (SS) | met; port register skew 9.5 ps (SS) against 35.7 | 017 |
+| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.0 ps | 017 |
+| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh M5 to M9, supply pins on M9 | 017 |
+| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 335.2 to 374.6 ps at SS on flat timing | 017 |
+| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 39.4 ps block-wide and 28.2 ps in each tile at SS on flat timing | 017 |
+| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 017 |
+| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.63% VSS; 1.80% with the tile's | 017 |
+| power at the sustained workload | reported | 3.76 mW (TT), of which the spares leak 0.28 uW | 149.6 mW (TT), an estimate: SRAMs at their typical Liberty power plus 3 mW each; the spares leak 0.47 uW | 017 |
+| SLVT share | at most 25% of cells | 11.2% (11.4% without the spares) | 7.2% (7.3% without the spares), and 10.7% over the whole block | 017 |
+| utilization | 68% at the start of placement | 67.8% at the floorplan, 76.2% routed (75.5% without the spares) | 70.52% (70.45% without the spares) | 017 |
+| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 017 |
+| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups (1.15%), farthest 25.0 um | 513 in 27 groups (1.68%), farthest 45.9 um | 017 |
+| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2 on the same DEF in run 016) | 0 and 0 (214 of 1,066 windows drawn); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 017 |
+| window read ports | worst slack at SS, reported | +45.8 ps alone (the tile's final stage report) | +45.5 ps at SS on flat timing | 017 |
+| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | 017 |
+| cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,458 placed (26,154 without the spares) | 13,257 synthesized, 30,587 placed (30,074 without the spares); 242,251 placed in the whole block | 017 |
 
 The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
 
@@ -57,7 +57,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 016, `make handoff` and `make handoff-check` passed on the release 1.1 layouts (16.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`).
+`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 016, `make handoff` and `make handoff-check` passed on run 016's layouts (16.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`).
 
 ## Contents
 
@@ -78,10 +78,9 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 `signoff/pending` is empty. These items stand:
 
-- **Flat timing misses hold on the stream inputs.** With the top's and the tiles' netlists read together, hold misses by 0.6 ps on four activation inputs (SS and FF) on the sign-off parasitics, and by 2.2 ps on the flow's extraction. This fails `make checks`, and through the `flat_tile_caps` fault, whose clean run must pass, the top's `faults` check. The top alone meets hold by +9.6 ps. The SDC counts the stream budgets from the register nearest the mean clock arrival, and in a flat netlist that register is a tile flip-flop, about 14 ps earlier for these inputs than the top's own reference. Padding the four inputs in the ECO put the buffers up to 60 um away in the full rows at the band's north edge and cost setup (run 016). Either the flat check must count the budgets from the top's own reference, as `doc/integration.rst` states, or the stream inputs need about 5 ps more hold in the top.
-- The top's hold slack at FF is +9.6 ps, short of the 10 ps aimed at for a base that will take metal fixes, after three attempts at the stream ports' cause (run 016). Setup at SS is +14.7 ps.
-- The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In release 1.1 none is stale, and the ECO took none back.
-- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on release 1.1's layout, with no marker, and `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
+- Release 1.1 has not been through the release run (`make signoff SIGNOFF_ARGS=--release`), so it is not released.
+- The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In run 017 none was stale, and the ECO took none back.
+- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on run 016's layout, with no marker. Run 017's top layout differs from it after the ECO, and other draws of it have not been run yet. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
 - One control mutant of the top survives in the status crossing (`tb/README.rst`). The long-counter mutant is now caught by the `long_layer` run.
 - The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
