@@ -73,7 +73,9 @@ endef
 $(foreach level,$(handoff_levels),$(eval $(call handoff_layout_views,$(level))))
 
 # constraints of each mode
-# Written at SS on the sign-off parasitics, so that the port budgets name the register that sign-off chose.
+# Written at SS on the sign-off parasitics, so that the port budgets name a register nearest the mean arrival
+# there, as sign-off's do at SS. It is picked in a session of its own and may be another register than
+# sign-off's, and every corner counts from it.
 define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/inputs.hash flow/lib/handoff_sdc.tcl flow/$(1)/setup.tcl \
 		flow/lib/libraries.tcl constraints/$(1).%.sdc

@@ -97,6 +97,19 @@ and 28.2 ps in each tile, and +45.5 ps on the window read ports. The top's layou
 All five faults of the top failed on their bad inputs, and ``flat_tile_caps``'s clean run passed. CI passed on
 a clean clone of 82caf6a in 1,326 s.
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` passed on this run's layouts (19.7 minutes). The worst differences
+between the top's own views and flat timing were as after run 016: -4.0 ps for setup at SS (AHB-Lite inputs,
+bound 10 ps), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both ``hresetn``, bounds 10 and 6 ps).
+
+The hand-off SDC names one reference register for every corner, picked at SS
+(``u_dist.g_tile[4].gather_result_q[15]``). At FF its clock arrives at 198.1 ps, midway between its early and
+late arrival, 7.6 ps before the mean of the top's flip-flops there, so on the hand-off constraints the
+activation inputs keep +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, where sign-off, which
+picks the register at each corner, reads +13.9 ps. Weight inputs keep +10.2 ps and +10.6 ps there.
+
 Not run or still open
 ---------------------
 

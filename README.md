@@ -57,7 +57,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 016, `make handoff` and `make handoff-check` passed on run 016's layouts (16.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`).
+`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 017, `make handoff` and `make handoff-check` passed on its layouts (19.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`), as after run 016. The hand-off SDC names the register that the budgets count from at SS for every corner, and at FF that register's clock arrives 7.6 ps before the mean of the top's flip-flops, so on it the activation inputs keep +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, against +13.9 ps in sign-off, which picks the register at each corner.
 
 ## Contents
 
