@@ -110,11 +110,28 @@ late arrival, 7.6 ps before the mean of the top's flip-flops there, so on the ha
 activation inputs keep +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, where sign-off, which
 picks the register at each corner, reads +13.9 ps. Weight inputs keep +10.2 ps and +10.6 ps there.
 
+DRC draws
+---------
+
+The top's layout differs from run 016's after the ECO, so its other draws were run again on this run's GDS,
+each with ``signoff run signoff/wragby_ssa.toml --only drc --seed S`` and an ``--out`` of its own. The tile's
+DEF is the one that run 016's seeds 1 and 2 read.
+
+=====  ====  =======================  ==============  ===================  =======
+Level  Seed  Windows                  Judged markers  Stock-rule markers   Minutes
+=====  ====  =======================  ==============  ===================  =======
+top    0     214 of 1,066 (sign-off)  0               148,901 in 16 rules  in the run
+top    1     214 of 1,066             0               149,169 in 16 rules  75
+top    2     214 of 1,066             0               148,523 in 16 rules  78
+top    3     214 of 1,066             0               147,913 in 16 rules  73
+top    4     214 of 1,066             0               150,491 in 16 rules  76
+=====  ====  =======================  ==============  ===================  =======
+
 Not run or still open
 ---------------------
 
 - The stream inputs' hold buffers are still put in on placement and global-route estimates before routing.
   In this run the ECO took none back.
-- The DRC deck draws 214 of 1,066 windows of the top in a run; other draws of this layout are listed below
-  when they have run.
+- The DRC deck draws 214 of 1,066 windows of the top in a run, and the draws above are samples too. How far
+  they overlap was not measured.
 - Scan capture and fault coverage are not measured.

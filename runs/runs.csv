@@ -33,3 +33,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 016,becae6b,wragby_ssa,sign-off (FAIL: faults; checks: flat timing),14.7,0.0,9.6,n/a,0,4314.4,31037
 017,82caf6a,ssa_tile,sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
 017,82caf6a,wragby_ssa,sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
+018,cb892e9,ssa_tile,release sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
+018,cb892e9,wragby_ssa,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587

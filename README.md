@@ -4,7 +4,7 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-Release 1.1 adds spare cells to both levels and takes the review of release 1.0. `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 82caf6a (run 017, `runs/017-release-1.1-sign-off.rst`) gave **SIGNOFF PASS** for `ssa_tile` (28 checks) and `wragby_ssa` (30 checks), and `make checks` passed. The release run of the sign-off command (`--release`) has not yet been run on release 1.1, so **release 1.0 (commit 6691556, run 015) remains the released macro**.
+**Release 1.1 is commit cb892e9** (tag `release-1.1`, run 018), signed off at both levels. It adds spare cells to both levels and takes the review of release 1.0 (`doc/design_review.rst`, D1 to D8). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of cb892e9 gave **SIGNOFF PASS** for `ssa_tile` (29 checks) and `wragby_ssa` (31 checks) under the release bars, and `make checks` passed; `make signoff SIGNOFF_ARGS=--record` on 82caf6a, which differs from it only in documents and the record, gave the figures below (run 017, `runs/017-release-1.1-sign-off.rst`). Release 1.0 is commit 6691556 (tag `release-1.0`, run 015).
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Every figure is from run 017, `make signoff` on a clean checkout of commit 82caf
 | utilization | 68% at the start of placement | 67.8% at the floorplan, 76.2% routed (75.5% without the spares) | 70.52% (70.45% without the spares) | 017 |
 | outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 017 |
 | spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups (1.15%), farthest 25.0 um | 513 in 27 groups (1.68%), farthest 45.9 um | 017 |
-| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2 on the same DEF in run 016) | 0 and 0 (214 of 1,066 windows drawn); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 017 |
+| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2 on the same DEF in run 016) | 0 and 0 (214 of 1,066 windows drawn, and seeds 1 to 4, 0 judged markers each); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 017 |
 | window read ports | worst slack at SS, reported | +45.8 ps alone (the tile's final stage report) | +45.5 ps at SS on flat timing | 017 |
 | register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | 017 |
 | cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,458 placed (26,154 without the spares) | 13,257 synthesized, 30,587 placed (30,074 without the spares); 242,251 placed in the whole block | 017 |
@@ -50,7 +50,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 |---|---|
 | `.ci/run` | the test command: `make ci` from an empty home (1,318 s on a clean clone of 1a0700d) |
 | `make ci` | the function checks of both levels, the tile to its final layout and the top through its timing ECO, both equivalence proofs, the early checks and the floorplan check |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on both levels and the project's own checks (about 70 minutes on 15 cores) |
+| `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on both levels and the project's own checks (about 90 minutes on 15 cores) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check`, which reads them all back |
 | `make tile-place`, `make top-eco`, ... | one stage of one level, redone only when the content of an input changes |
 | `make checks` | the project's own checks: scan shift, four-state reset, flat timing, layout figures, metal end widths |
@@ -78,9 +78,9 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 `signoff/pending` is empty. These items stand:
 
-- Release 1.1 has not been through the release run (`make signoff SIGNOFF_ARGS=--release`), so it is not released.
 - The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In run 017 none was stale, and the ECO took none back.
-- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on run 016's layout, with no marker. Run 017's top layout differs from it after the ECO, and other draws of it have not been run yet. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
+- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on run 017's layout, with no judged marker (`runs/017-release-1.1-sign-off.rst`). `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
+- The hand-off SDC counts every corner's budgets from the register picked at SS, which at FF arrives 7.6 ps before that corner's mean, so it reads the activation inputs' hold at +6.6 ps (flat) where sign-off reads +13.9 ps. It errs on the safe side, but a view per corner would match sign-off.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
 - One control mutant of the top survives in the status crossing (`tb/README.rst`). The long-counter mutant is now caught by the `long_layer` run.
 - The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
