@@ -73,15 +73,15 @@ endef
 $(foreach level,$(handoff_levels),$(eval $(call handoff_layout_views,$(level))))
 
 # constraints of each mode
-# Written at SS on the sign-off parasitics, so that the port budgets name a register nearest the mean arrival
-# there, as sign-off's do at SS. It is picked in a session of its own and may be another register than
+# Written on the sign-off parasitics of every corner at once, so that the port budgets name the register nearest
+# the mean arrival at all corners. Sign-off picks one at each corner, so the register may be another than
 # sign-off's, and every corner counts from it.
 define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/inputs.hash flow/lib/handoff_sdc.tcl flow/$(1)/setup.tcl \
 		flow/lib/libraries.tcl constraints/$(1).%.sdc
 	@echo "handoff: $$* constraints of $(1)"
 	@mkdir -p $(handoff_logs)/$(1)
-	HANDOFF_MODE=$$* HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(call handoff_session,$(1)) \
+	HANDOFF_MODE=$$* HANDOFF_SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics $(call handoff_session,$(1)) \
 		$$(call pnr_stage,$(1),$(handoff_logs)/$(1),sdc_$$*,flow/lib/handoff_sdc.tcl)
 endef
 $(foreach level,$(handoff_levels),$(eval $(call handoff_constraints,$(level))))

@@ -75,7 +75,7 @@ Ports                                      Clock         Budget outside the macr
 ``rst_n``                                  none          asynchronous, at most 714 ps to its synchronizers
 =========================================  ============  =================================================
 
-In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS on the sign-off parasitics, which the SDC names (``-reference_pin``) for every corner. Sign-off picks that register at each corner. At FF the SS register of release 1.1 (run 017) arrives 7.6 ps before the mean, so the hand-off SDC reads the stream inputs' hold that much tighter there: +6.6 ps on flat timing against +13.9 ps in sign-off. The tiles' flip-flops don't count: sign-off of the top sees the tiles as blocks, and ``make flat-timing`` names the top's own register in its flat netlist. With the Liberty view you count them from the ``clk`` pin instead, later by that mean (the middle column of the table above).
+In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS, TT and FF at once on the sign-off parasitics, which the SDC names (``-reference_pin``) for every corner. Sign-off picks a register at each corner; in release 1.1 (run 017) the hand-off SDC's register lies within 0.2 ps of the mean at SS and at FF. The tiles' flip-flops don't count: sign-off of the top sees the tiles as blocks, and ``make flat-timing`` names the top's own register in its flat netlist.
 
 Resets
 ------

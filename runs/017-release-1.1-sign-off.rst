@@ -104,28 +104,17 @@ Hand-off views
 between the top's own views and flat timing were as after run 016: -4.0 ps for setup at SS (AHB-Lite inputs,
 bound 10 ps), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both ``hresetn``, bounds 10 and 6 ps).
 
-The hand-off SDC names one reference register for every corner, picked at SS
-(``u_dist.g_tile[4].gather_result_q[15]``). At FF its clock arrives at 198.1 ps, midway between its early and
-late arrival, 7.6 ps before the mean of the top's flip-flops there, so on the hand-off constraints the
-activation inputs keep +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, where sign-off, which
-picks the register at each corner, reads +13.9 ps. Weight inputs keep +10.2 ps and +10.6 ps there.
-
-DRC draws
----------
-
-The top's layout differs from run 016's after the ECO, so its other draws were run again on this run's GDS,
-each with ``signoff run signoff/wragby_ssa.toml --only drc --seed S`` and an ``--out`` of its own. The tile's
-DEF is the one that run 016's seeds 1 and 2 read.
-
-=====  ====  =======================  ==============  ===================  =======
-Level  Seed  Windows                  Judged markers  Stock-rule markers   Minutes
-=====  ====  =======================  ==============  ===================  =======
-top    0     214 of 1,066 (sign-off)  0               148,901 in 16 rules  in the run
-top    1     214 of 1,066             0               149,169 in 16 rules  75
-top    2     214 of 1,066             0               148,523 in 16 rules  78
-top    3     214 of 1,066             0               147,913 in 16 rules  73
-top    4     214 of 1,066             0               150,491 in 16 rules  76
-=====  ====  =======================  ==============  ===================  =======
+The hand-off SDC names one reference register for every corner. In the first hand-off run it was picked at SS
+alone (``u_dist.g_tile[4].gather_result_q[15]``), and at FF its clock arrived at 198.1 ps, midway between its
+early and late arrival, 7.6 ps before the mean of the top's flip-flops there. On those constraints the
+activation inputs kept +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, where sign-off, which
+picks the register at each corner, reads +13.9 ps. The constraints are now written with SS, TT and FF loaded
+together, so that the register is the one nearest the mean at all three (``u_weights.g_bank[2].word_q[34]``,
+338.6 ps at SS and 205.9 ps at FF against means of 338.6 and 205.7 ps). The library names that the timer then
+writes on the driving cells are dropped, since each names one corner's library. With the constraints and
+the check made again on this run's layouts (13.3 minutes), ``make handoff-check`` passed with the same worst
+differences, and the activation inputs keep +14.3 ps of hold at FF flat and +15.8 ps on the view, the weight
+inputs +17.9 and +18.3 ps.
 
 Not run or still open
 ---------------------

@@ -57,7 +57,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 017, `make handoff` and `make handoff-check` passed on its layouts (19.7 minutes): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`), as after run 016. The hand-off SDC names the register that the budgets count from at SS for every corner, and at FF that register's clock arrives 7.6 ps before the mean of the top's flip-flops, so on it the activation inputs keep +6.6 ps of hold at FF on flat timing and +8.1 ps on the view, against +13.9 ps in sign-off, which picks the register at each corner.
+`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 017, `make handoff` and `make handoff-check` passed on its layouts (13.3 minutes for the constraints and the check, with the views of the first hand-off run): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`). The hand-off SDC serves every corner, so it names the register nearest the mean arrival at SS, TT and FF at once (a change made after the `release-1.1` tag, whose `make handoff` names the register picked at SS alone, 7.6 ps before the mean at FF, which tightens hold there); on it the activation inputs keep +14.3 ps of hold at FF on flat timing and +15.8 ps on the view (sign-off, which picks a register at each corner, reads +13.9 ps).
 
 ## Contents
 
@@ -80,7 +80,6 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 - The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In run 017 none was stale, and the ECO took none back.
 - The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on run 017's layout, with no judged marker (`runs/017-release-1.1-sign-off.rst`). `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
-- The hand-off SDC counts every corner's budgets from the register picked at SS, which at FF arrives 7.6 ps before that corner's mean, so it reads the activation inputs' hold at +6.6 ps (flat) where sign-off reads +13.9 ps. It errs on the safe side, but a view per corner would match sign-off.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
 - One control mutant of the top survives in the status crossing (`tb/README.rst`). The long-counter mutant is now caught by the `long_layer` run.
 - The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
