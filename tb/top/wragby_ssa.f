@@ -29,3 +29,4 @@ rtl/top/wragby_ssa.sv
 tb/top/ssa_ref_pkg.sv
 tb/top/ssa_engine_pkg.sv
 tb/top/wragby_ssa_tb.sv
+tb/top/crossing_checks.sv
