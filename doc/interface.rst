@@ -71,7 +71,7 @@ Port                     Dir    Width  Description
 ``ahb_haddr``            in     12     byte address, only bits 4:2 are decoded
 ``ahb_htrans``           in     2      IDLE, BUSY, NONSEQ, SEQ
 ``ahb_hwrite``           in     1      write transfer
-``ahb_hsize``            in     3      transfer size, only 32-bit (2) is served
+``ahb_hsize``            in     3      transfer size: reads of 0 to 2, writes of 2
 ``ahb_hready``           in     1      previous transfer complete on the bus
 ``ahb_hwdata``           in     32     write data
 ``ahb_hrdata``           out    32     read data
@@ -79,7 +79,7 @@ Port                     Dir    Width  Description
 ``ahb_hresp``            out    1      0 OKAY, 1 ERROR
 =======================  =====  =====  ======================================================
 
-The port is an AHB-Lite slave as the AMBA AHB-Lite specification defines it. A NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high starts an address phase. A transfer whose ``ahb_hsize`` is not 2 gets the two-cycle ERROR response. An ERROR response always takes two cycles, with ``ahb_hreadyout`` low in the first.
+The port is an AHB-Lite slave as the AMBA AHB-Lite specification defines it. A NONSEQ or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high starts an address phase. A read of ``ahb_hsize`` 0, 1 or 2 is served in the same way: OKAY with no wait state, and ``ahb_hrdata`` carries the whole register word, from which the master takes its byte lanes. Address bits 1:0 are not decoded. A read of size 3 or more, and a write of any size but 2, get the two-cycle ERROR response and change nothing. An ERROR response always takes two cycles, with ``ahb_hreadyout`` low in the first. Release 1.1 serves only transfers of size 2, answers every other size with ERROR, and its ``ID`` reads version 0x01.
 
 Registers
 ---------
@@ -89,7 +89,7 @@ Register offsets are from the slave's base. Reads of an unused offset return zer
 ======  ============  ======  ==================================================================
 Offset  Name          Access  Fields
 ======  ============  ======  ==================================================================
-0x00    ``ID``        RO      31:16 0x5753, 15:8 version 0x01, 7:0 ``COLUMNS``
+0x00    ``ID``        RO      31:16 0x5753, 15:8 version 0x02, 7:0 ``COLUMNS``
 0x04    ``LAYER``     RW      5:0 ``pairs`` (K/16), 8 ``dense``, 9 ``clear``, 10 ``drain``
 0x08    ``TILES``     RW      15:0 ``tiles``, output tiles in the layer
 0x0C    ``COMMAND``   WO      any write queues the layer that ``LAYER`` and ``TILES`` describe
