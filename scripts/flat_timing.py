@@ -2,6 +2,7 @@
 # Flat timing across the hierarchy
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -13,6 +14,8 @@ parser.add_argument("--data", choices=["signoff", "flow"], default="signoff",
                     help="signoff: the sign-off runs' netlists and parasitics; flow: each level's latest stage in build/")
 parser.add_argument("--tile-signoff", default="build/signoff/ssa_tile")
 parser.add_argument("--top-signoff", default="build/signoff/wragby_ssa")
+parser.add_argument("--used-spares", metavar="REPORT",
+                    help="a functional ECO's report, whose used spares must drive nets in the top's netlist")
 parser.add_argument("--timeout", type=int, default=900, help="seconds a session")
 args = parser.parse_args()
 
@@ -107,6 +110,25 @@ else:
     if missing:
         problems.append(f"the sign-off runs' routed inputs are missing ({len(missing)} files, such as {missing[0]}), "
                         "so these figures are the flow's own")
+
+# check that the top's netlist is the ECO's
+# A sign-off folder of release 1.1 would time without complaint, so every spare that the ECO used must drive a
+# net in the netlist that is timed.
+if args.used_spares:
+    if not os.path.isfile(args.used_spares):
+        fail(f"{args.used_spares} is missing")
+    listed = re.findall(r"^spare (\S+) (\S+) ", open(args.used_spares).read(), re.M)
+    if not listed:
+        fail(f"{args.used_spares} lists no spare")
+    text = open(top_netlist).read()
+    for name, master in listed:
+        found = re.search(rf"^\s*{re.escape(master)}\s+{re.escape(name)}\s*\((.*?)\);", text, re.M | re.S)
+        if not found:
+            fail(f"{top_netlist} has no {master} {name}, which {args.used_spares} lists")
+        outputs = re.findall(r"\.(?:Y|QN)\s*\(\s*([^)\s]*)\s*\)", found.group(1))
+        if not outputs or not all(outputs):
+            fail(f"{name} drives no net in {top_netlist}, so it is not the layout that {args.used_spares} reports")
+    print(f"flat-timing: the {len(listed)} spares of {args.used_spares} drive nets in {top_netlist}")
 
 # check the hierarchy divider of each parasitics file
 # The timer takes '/' as the divider of the linked netlists, so a file with another would be misread.

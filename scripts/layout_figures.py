@@ -14,6 +14,10 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--stage", default="final", help="stage whose DEF is read, or 'latest' for each level's newest")
 parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=DEF",
                     help="a level's layout in place of its stage's")
+parser.add_argument("--synth", dest="netlists", action="append", default=[], metavar="LEVEL=NETLIST",
+                    help="a level's synthesized netlist in place of build/LEVEL/synth.v")
+parser.add_argument("--used-spares", dest="eco_reports", action="append", default=[], metavar="LEVEL=REPORT",
+                    help="a functional ECO's report of the spares it used on a level, which may then be in use")
 parser.add_argument("--timeout", type=int, default=600, help="seconds a session")
 args = parser.parse_args()
 
@@ -36,10 +40,27 @@ def fail(message):
 def read_spares(path):
     spares = []
     for line in open(path):
-        name, master, kind, x, y, tied, open_output, as_planned = line.rstrip("\n").split("\t")
+        name, master, kind, x, y, tied, open_output, as_planned, used = line.rstrip("\n").split("\t")
         spares.append({"name": name, "master": master, "kind": kind, "x": float(x), "y": float(y),
-                       "tied": tied == "1", "open": open_output == "1", "as_planned": as_planned == "1"})
+                       "tied": tied == "1", "open": open_output == "1", "as_planned": as_planned == "1",
+                       "used": used == "1"})
     return spares
+
+
+def listed_spares(path):
+    # name -> (master, purpose) of each spare that a functional ECO's report lists as used
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    listed = {}
+    for line in open(path):
+        if line.startswith("spare "):
+            found = re.match(r"spare (\S+) (\S+) [0-9.]+ um: (.+)$", line.rstrip("\n"))
+            if not found:
+                fail(f"unreadable line in {path}: {line.strip()}")
+            listed[found.group(1)] = (found.group(2), found.group(3))
+    if not listed:
+        fail(f"{path} lists no spare")
+    return listed
 
 
 def placed_spares(path):
@@ -87,6 +108,8 @@ sys.excepthook = lambda kind, error, trace: (sys.__excepthook__(kind, error, tra
 os.makedirs(args.out, exist_ok=True)
 problems = []
 figures = {}
+netlists = dict(item.split("=", 1) for item in args.netlists)
+eco_reports = dict(item.split("=", 1) for item in args.eco_reports)
 for level in ("ssa_tile", "wragby_ssa"):
     # find the layout
     if args.stage == "latest":
@@ -97,7 +120,7 @@ for level in ("ssa_tile", "wragby_ssa"):
     else:
         stage = args.stage
     layout = dict(item.split("=", 1) for item in args.layouts).get(level, f"build/{level}/{stage}.def")
-    synthesized = f"build/{level}/synth.v"
+    synthesized = netlists.get(level, f"build/{level}/synth.v")
     for path in (layout, synthesized):
         if not os.path.isfile(path):
             fail(f"{path} is missing" + (" (the level has no final layout yet; 'make layout-figures LAYOUT_STAGE=latest' "
@@ -137,8 +160,11 @@ for level in ("ssa_tile", "wragby_ssa"):
     values["layout"] = layout
 
     # check the spares
-    # Each group holds every planned kind, tied and open, and each spare stands where placement put it.
+    # Each group holds every planned kind, tied and open, and each spare stands where placement put it. On a
+    # level that a functional ECO changed, a spare that its report lists is used instead, and it then counts
+    # as logic that a free spare must reach.
     spares = read_spares(os.path.join(args.out, f"{level}.spares.tsv"))
+    listed = listed_spares(eco_reports[level]) if level in eco_reports else {}
     logic = [tuple(map(float, line.split())) for line in open(os.path.join(args.out, f"{level}.logic.tsv"))]
     planned = {name[len("spare_planned_"):]: int(count) for name, count in values.items() if name.startswith("spare_planned_")}
     limit = values.get("spare_reach_limit_um", 0)
@@ -152,11 +178,32 @@ for level in ("ssa_tile", "wragby_ssa"):
             found = sum(1 for spare in spares if spare["kind"] == kind and spare["name"].split("_")[1] == group)
             if found != count:
                 problems.append(f"{level} spare group {group} holds {found} of {count} {kind}")
+    used = []
     for spare in spares:
+        if spare["name"] in listed:
+            master, purpose = listed[spare["name"]]
+            if not spare["used"]:
+                problems.append(f"{level} spare {spare['name']} is listed in {eco_reports[level]} but is not in use "
+                                "with every input on a logic net and its output loaded")
+            elif master != spare["master"]:
+                problems.append(f"{level} spare {spare['name']} is {spare['master']}, and {eco_reports[level]} "
+                                f"lists it as {master}")
+            else:
+                used.append({**spare, "purpose": purpose})
+            if not spare["as_planned"]:
+                problems.append(f"{level} spare {spare['name']} ({spare['master']}) has a master other than planned")
+            continue
+        if spare["used"] and level in eco_reports:
+            problems.append(f"{level} spare {spare['name']} ({spare['master']}) is in use but not listed in "
+                            f"{eco_reports[level]}")
+            continue
         for flag, text in (("tied", "an input off its group's tie net"), ("open", "an output in use"),
                            ("as_planned", "a master other than planned")):
             if not spare[flag]:
                 problems.append(f"{level} spare {spare['name']} ({spare['master']}) has {text}")
+    unknown = sorted(set(listed) - {spare["name"] for spare in spares})
+    if unknown:
+        problems.append(f"{eco_reports[level]} lists {len(unknown)} spares that {level} lacks, such as {unknown[0]}")
     placement = f"build/{level}/place.def"
     if os.path.abspath(layout) != os.path.abspath(placement):
         if not os.path.isfile(placement):
@@ -166,20 +213,30 @@ for level in ("ssa_tile", "wragby_ssa"):
         if moved:
             problems.append(f"{level}: {len(moved)} spares differ from placement, such as {moved[0]}: "
                             f"{before.get(moved[0])} against {after.get(moved[0])}")
+    logic += [(spare["x"], spare["y"]) for spare in used]
     reach = {}
     for kind in planned:
-        sites = [(spare["x"], spare["y"]) for spare in spares if spare["kind"] == kind]
+        sites = [(spare["x"], spare["y"]) for spare in spares
+                 if spare["kind"] == kind and spare["tied"] and spare["open"] and not spare["used"]]
         if not sites or not logic:
             reach[kind] = float("inf")
             continue
         reach[kind] = max(min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites) for x, y in logic)
+    # judge the reach
+    # The reach limit holds for the spares as placed. After a functional ECO has used some, the reach of the
+    # free ones is reported against the limit, since a later fix near the used ones takes its gates from
+    # farther away, and it fails nothing.
     beyond = [f"{kind} {distance:.1f} um" for kind, distance in reach.items() if distance > limit]
-    if beyond:
+    if beyond and level in eco_reports:
+        print(f"layout-figures: note: after the functional ECO, {level} has logic cells beyond the {limit:.0f} um "
+              "reach of a free spare: " + ", ".join(beyond))
+    elif beyond:
         problems.append(f"{level} has logic cells beyond the {limit:.0f} um reach of a spare: " + ", ".join(beyond))
     masters = {}
     for spare in spares:
         masters[spare["master"]] = masters.get(spare["master"], 0) + 1
-    values.update(spare_groups=len(groups), spare_reach=reach, spare_leakage_uw=spare_leakage_uw(masters) if masters else 0.0,
+    values.update(spare_groups=len(groups), spare_reach=reach, spares_used=used,
+                  spare_leakage_uw=spare_leakage_uw(masters) if masters else 0.0,
                   spare_slvt=sum(1 for spare in spares if spare["master"].endswith("_SL")))
     figures[level] = values
 
@@ -216,6 +273,12 @@ for level, values in figures.items():
     for label, text in rows:
         print(f"    {label:26}{text}")
     print("    spare reach by kind      " + ", ".join(f"{kind} {distance:.1f}" for kind, distance in values["spare_reach"].items()))
+    if level in eco_reports:
+        used = values["spares_used"]
+        print(f"    {'spares used':26}{len(used):9d}     (reach above is from the free spares; "
+              f"each used one counts as logic)")
+        for spare in sorted(used, key=lambda spare: spare["name"]):
+            print(f"        {spare['name']:24} {spare['master']:22} {spare['purpose']}")
     if slvt > MAX_SLVT_PCT:
         problems.append(f"SLVT share of {level} is {slvt:.2f} %, over {MAX_SLVT_PCT:.0f}")
 

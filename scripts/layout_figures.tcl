@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 }
 
 # list the spare cells and the logic they serve
-# A spare keeps every input on its own group's tie net and its outputs open. Its location is compared with
-# the placement stage's by the caller.
+# A free spare keeps every input on its own group's tie net and its outputs open. A spare that a functional
+# ECO used has every input on a logic net and its output loaded. Its location is compared with the placement
+# stage's by the caller.
 source flow/lib/spare_kinds.tcl
 set planned [dict create tie_low TIELOx1_ASAP7_75t_L tie_high TIEHIx1_ASAP7_75t_L]
 foreach {kind master_name count} $spare_kinds { dict set planned $kind $master_name }
@@ -61,17 +62,20 @@ foreach inst [$block getInsts] {
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set tied 1
     set open 1
+    set used [expr {![string match tie_* $kind]}]
     foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
-            set net [$iterm getNet]
             if {$net eq "NULL" || [$net getName] ni [list spare_${group}_low spare_${group}_high]} { set tied 0 }
+            if {$net eq "NULL" || [regexp {^spare_[0-9]+_(low|high)$} [$net getName]]} { set used 0 }
         } elseif {[$iterm isOutputSignal] && [string match tie_* $kind] == 0} {
-            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set open 0 }
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} { set open 0 }
+            if {$net eq "NULL" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} { set used 0 }
         }
     }
     set as_planned [expr {[dict exists $planned $kind] && [dict get $planned $kind] eq [$master getName]}]
-    puts $spare_table [format "%s\t%s\t%s\t%.3f\t%.3f\t%d\t%d\t%d" [$inst getName] [$master getName] $kind \
-        $center_x $center_y $tied $open $as_planned]
+    puts $spare_table [format "%s\t%s\t%s\t%.3f\t%.3f\t%d\t%d\t%d\t%d" [$inst getName] [$master getName] $kind \
+        $center_x $center_y $tied $open $as_planned $used]
 }
 close $spare_table
 close $logic_table

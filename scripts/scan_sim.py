@@ -23,6 +23,8 @@ parser.add_argument("--simulator", required=True, help="command that runs a netl
 parser.add_argument("--out", required=True)
 parser.add_argument("--expect", action="append", default=[], metavar="CHAIN=CLOCK[:INSTANCE]",
                     help="the clock port of a chain's flops, and the hardened block whose chains it passes")
+parser.add_argument("--same-chains", metavar="NETLIST",
+                    help="a netlist of the level whose chains must hold the same flops in the same order")
 parser.add_argument("--checked-bits", type=int, default=256)
 parser.add_argument("--timeout", type=int, default=600, help="seconds")
 args = parser.parse_args()
@@ -54,7 +56,8 @@ def union_find(pairs):
 
 
 # read the design file and the netlists
-for path in [args.design, args.netlist, args.cells, *args.macro_model] + [item.split("=", 1)[-1] for item in args.block]:
+for path in ([args.design, args.netlist, args.cells, *args.macro_model] + [item.split("=", 1)[-1] for item in args.block]
+             + ([args.same_chains] if args.same_chains else [])):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 design = json.load(open(args.design))
@@ -82,7 +85,7 @@ print(f"scan-sim: netlists read in {time.time() - started:.0f} s")
 # trace the chains of one module
 # A chain runs from scan_in[k] through SI pins, buffers, inverters and the chains of hardened blocks to
 # scan_out[k]. Each scan flop drives QN, so the chain inverts once a flop and once an inverter.
-def trace_module(module, block_chains):
+def trace_module(module, block_chains, report=True):
     find = union_find(module.assigns)
     loads = {}
     outputs = {}
@@ -152,6 +155,7 @@ def trace_module(module, block_chains):
         flops = inverters = 0
         parity = 0
         passed = []
+        order = []
         clocks = set()
         while True:
             following = successors(net, 0, set())
@@ -170,6 +174,7 @@ def trace_module(module, block_chains):
                 if item in placed:
                     raise NetlistError(f"{item} is in two chains of {module.name}")
                 placed.add(item)
+                order.append(item)
                 clocks.add(clock_port(find(clock_inputs[item])))
                 flops += 1
                 parity ^= 1
@@ -182,16 +187,17 @@ def trace_module(module, block_chains):
                 flops += length
                 parity ^= block_parity
                 passed.append(f"{name} chain {part}")
+                order.append(f"{name} chain {part}")
                 net = outputs.get((name, f"scan_out[{part}]"))
                 if net is None:
                     raise NetlistError(f"scan_out[{part}] of {name} is open")
-        chains.append({"flops": flops, "parity": parity, "inverters": inverters, "blocks": passed,
+        chains.append({"flops": flops, "parity": parity, "inverters": inverters, "blocks": passed, "order": order,
                        "clocks": sorted(str(clock) for clock in clocks)})
     # leave the spares out
     # Spare scan flip-flops stand outside the chains by design, with every input tied (specification, section
     # Spare cells). They are counted apart, and any other flop outside a chain still fails.
     spares = {flop for flop in scan_flops - placed if flop.startswith("spare_")}
-    if spares:
+    if spares and report:
         print(f"scan-sim: {module.name}: {len(spares)} spare scan flops stand outside the chains")
     outside = scan_flops - placed - spares
     return chains, outside
@@ -233,6 +239,36 @@ if outside:
     fail(f"{len(outside)} scan flops of {top} are in no chain, such as {sorted(outside)[0]}")
 if not chains:
     fail(f"{top} has no scan chains")
+
+# compare the chains with the reference netlist's
+# Each chain must pass the same flops and block chains in the same order. A difference is reported and
+# judged after the shift, which still runs.
+differences = []
+if args.same_chains:
+    try:
+        reference_modules = read_modules([args.same_chains])
+        if top not in reference_modules:
+            fail(f"{args.same_chains} holds no module {top}")
+        reference, _ = trace_module(reference_modules[top], block_chains, report=False)
+    except NetlistError as error:
+        fail(f"reference chains not traced: {error}")
+    if len(reference) != len(chains):
+        differences.append(f"{top} has {len(chains)} chains and {args.same_chains} {len(reference)}")
+    for index, (chain, before) in enumerate(zip(chains, reference)):
+        now, then = chain["order"], before["order"]
+        if now == then:
+            continue
+        position = next((place for place, (one, other) in enumerate(zip(now, then)) if one != other), min(len(now), len(then)))
+        differences.append(f"chain {index} differs from {args.same_chains} at place {position + 1} of {len(then)}: "
+                           f"{now[position] if position < len(now) else 'the end'} in place of "
+                           f"{then[position] if position < len(then) else 'the end'}")
+    for difference in differences:
+        print(f"scan-sim: {difference}")
+    if not differences:
+        blocks_passed = sum(len(chain["blocks"]) for chain in chains)
+        print(f"scan-sim: {top}: every chain passes the same "
+              f"{sum(len(chain['order']) for chain in chains) - blocks_passed} flops and {blocks_passed} block chains "
+              f"in the same order as {args.same_chains}")
 
 # write the bench
 # Inputs other than clocks, resets and test controls are held at 0. Each chain takes its own pseudo-random
@@ -374,6 +410,9 @@ if status != 0 or "SCAN SHIFT PASS" not in text or sorted(passed) != list(range(
     for line in text.splitlines()[-15:]:
         if not line.startswith("scan: chain"):
             print(f"    {line}")
-    fail(f"{len(passed)} of {len(chains)} chains of {top} shifted correctly")
+    fail(f"{len(passed)} of {len(chains)} chains of {top} shifted correctly"
+         + (f", and {len(differences)} differ from {args.same_chains}" if differences else ""))
 print(f"scan-sim: {top}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops shift correctly")
+if differences:
+    fail(f"{len(differences)} of {len(chains)} chains of {top} differ from {args.same_chains}")
 print("scan-sim: PASS")

@@ -376,8 +376,8 @@ reason = "status bank, loaded only while the loop is idle and read under the syn
 # own checks, each seen to fail on a damaged copy
 # A trial folder is made by a make call of its own, because make signoff runs under -j2, and one call would
 # start the check before the folder it reads is made.
-# Each damages a built file of the tile, which the top's run finds complete. signoff's copy of the project
-# holds none of build/signoff, so flat timing reads both levels' final databases extracted by the flow
+# Each damages a built file of the tile or the top, both complete by the top's run. signoff's copy of the
+# project holds none of build/signoff, so flat timing reads both levels' final databases extracted by the flow
 # (make trial-signoff-LEVEL) in place of their sign-off runs.
 [[fault]]
 name = "scan_enable_tied"
@@ -406,6 +406,14 @@ name = "no_spares"
 build = "python3 tests/faults/no_spares.py"
 command = "make layout-figures"
 says = "layout-figures: ssa_tile has no spare cells"
+needs = ["build/ssa_tile/final.def", "build/ssa_tile/place.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def",
+         "build/wragby_ssa/place.def", "build/wragby_ssa/synth.v"]
+
+[[fault]]
+name = "spare_gap"
+build = "python3 tests/faults/spare_gap.py"
+command = "make layout-figures"
+says = "layout-figures: wragby_ssa has logic cells beyond the 50 um reach of a spare"
 needs = ["build/ssa_tile/final.def", "build/ssa_tile/place.def", "build/ssa_tile/synth.v", "build/wragby_ssa/final.def",
          "build/wragby_ssa/place.def", "build/wragby_ssa/synth.v"]
 
