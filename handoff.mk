@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-views handoff-check $(addprefix trial-signoff-,ssa_tile wragby_ssa)
+.PHONY: handoff handoff-views handoff-check handoff-lef-compare handoff-masks $(addprefix trial-signoff-,ssa_tile wragby_ssa)
 
 # inputs and outputs
 # The views come from each level's final layout in build/ and its sign-off run, so make signoff comes first.
@@ -15,11 +15,20 @@ handoff_modes := func shift
 handoff_logs := $(HANDOFF_DIR)/logs
 corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
+# layout of each level
+# Release 1.2 hands over the top after its functional ECO, with release 1.1's tile. HANDOFF_TOP_LAYOUT=wragby_ssa
+# gives release 1.1's top.
+HANDOFF_TOP_LAYOUT ?= wragby_ssa_narrow_reads
+handoff_layout_ssa_tile := ssa_tile
+handoff_layout_wragby_ssa := $(HANDOFF_TOP_LAYOUT)
+handoff_layout = $(HANDOFF_BUILD)/$(handoff_layout_$(1))
+handoff_parasitics = $(HANDOFF_SIGNOFF)/$(handoff_layout_$(1))/parasitics
+
 # files that each level's views are made from
 # The top is timed with the tile's views of record (tile_views in flow/wragby_ssa/setup.tcl), which its
 # layout was built with.
-handoff_inputs = $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOFF_BUILD)/$(1)/final.v $(HANDOFF_BUILD)/$(1)/final.gds \
-	$(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
+handoff_inputs = $(call handoff_layout,$(1))/final.odb $(call handoff_layout,$(1))/final.v $(call handoff_layout,$(1))/final.gds \
+	$(foreach corner,SS TT FF,$(call handoff_parasitics,$(1))/$(corner).spef) \
 	$(if $(filter wragby_ssa,$(1)),$(tile_views))
 
 # content stamp of a level's inputs
@@ -40,20 +49,20 @@ $(foreach level,$(handoff_levels),$(eval $(call handoff_stamp,$(level))))
 # GDS, netlist and parasitics are those of the final layout and its sign-off run as they stand.
 define handoff_copies
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/inputs.hash
-	cp $(HANDOFF_BUILD)/$(1)/final.gds $$@
+	cp $(call handoff_layout,$(1))/final.gds $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_DIR)/$(1)/inputs.hash
-	cp $(HANDOFF_BUILD)/$(1)/final.v $$@
+	cp $(call handoff_layout,$(1))/final.v $$@
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/inputs.hash
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(call corner_name,$$*).spef $$@
+	cp $(call handoff_parasitics,$(1))/$$(call corner_name,$$*).spef $$@
 endef
 $(foreach level,$(handoff_levels),$(eval $(call handoff_copies,$(level))))
 
 # abstract and timing views
 # Both levels take the same scripts. Timing views are written on the level's sign-off parasitics, one corner
 # a session, since with several corners loaded every view would take the slow corner's clock-to-output.
-handoff_session = HANDOFF_LAYOUT=$(HANDOFF_BUILD)/$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_BLOCKS="$(handoff_blocks_$(1))"
+handoff_session = HANDOFF_LAYOUT=$(call handoff_layout,$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_BLOCKS="$(handoff_blocks_$(1))"
 handoff_blocks_wragby_ssa := ssa_tile
 
 define handoff_layout_views
@@ -66,7 +75,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/inputs.hash flow/lib/handoff
 		$(open_stage) constraints/$(1).func.sdc $(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_%.lib)
 	@echo "handoff: timing view of $(1) at $$(call corner_name,$$*)"
 	@mkdir -p $(handoff_logs)/$(1)
-	FLOW_CORNER=$$(call corner_name,$$*) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$$(call corner_name,$$*).spef \
+	FLOW_CORNER=$$(call corner_name,$$*) HANDOFF_SPEF=$(call handoff_parasitics,$(1))/$$(call corner_name,$$*).spef \
 		$(call handoff_session,$(1)) \
 		$$(call pnr_stage,$(1),$(handoff_logs)/$(1),timing_$$(call corner_name,$$*),flow/lib/handoff_timing.tcl)
 endef
@@ -81,7 +90,7 @@ $(HANDOFF_DIR)/$(1)/$(1).%.sdc: $(HANDOFF_DIR)/$(1)/inputs.hash flow/lib/handoff
 		flow/lib/libraries.tcl constraints/$(1).%.sdc
 	@echo "handoff: $$* constraints of $(1)"
 	@mkdir -p $(handoff_logs)/$(1)
-	HANDOFF_MODE=$$* HANDOFF_SPEF_DIR=$(HANDOFF_SIGNOFF)/$(1)/parasitics $(call handoff_session,$(1)) \
+	HANDOFF_MODE=$$* HANDOFF_SPEF_DIR=$(call handoff_parasitics,$(1)) $(call handoff_session,$(1)) \
 		$$(call pnr_stage,$(1),$(handoff_logs)/$(1),sdc_$$*,flow/lib/handoff_sdc.tcl)
 endef
 $(foreach level,$(handoff_levels),$(eval $(call handoff_constraints,$(level))))
@@ -101,7 +110,35 @@ handoff-check:
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --levels "$(HANDOFF_LEVELS)" --timer "sta -no_splash -threads 4 -exit" \
 		--reader "openroad -no_splash -threads 4 -exit" --out $(HANDOFF_CHECK_OUT)
 
+# top abstract against release 1.1's
+# Pins and outline are frozen by the functional ECO, so the top's LEF must be that of release 1.1's layout,
+# written by the same script.
+handoff_lef_11 := $(HANDOFF_DIR)/release-1.1/wragby_ssa.lef
+
+$(handoff_lef_11): $(HANDOFF_BUILD)/wragby_ssa/final.odb flow/lib/handoff_abstract.tcl flow/wragby_ssa/setup.tcl $(open_stage)
+	@echo "handoff: abstract of release 1.1's top"
+	@mkdir -p $(@D) $(handoff_logs)/release-1.1
+	HANDOFF_LAYOUT=$(HANDOFF_BUILD)/wragby_ssa HANDOFF_OUT=$(@D) \
+		$(call pnr_stage,wragby_ssa,$(handoff_logs)/release-1.1,abstract,flow/lib/handoff_abstract.tcl)
+
+handoff-lef-compare: $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef
+	@if diff -q $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef > /dev/null; then \
+		echo "handoff: the top's LEF equals release 1.1's"; \
+	else \
+		diff $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef | head -20; \
+		echo "handoff: the top's LEF differs from release 1.1's: FAIL"; exit 1; \
+	fi
+
+# mask layers against release 1.1's
+# Each GDS layer of the top is compared with release 1.1's top, shape by shape, and placements too. Only the
+# metals and vias that the functional ECO routes on may differ (doc/integration.rst).
+handoff-masks: $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(HANDOFF_BUILD)/wragby_ssa/final.gds $< \
+		--report $(HANDOFF_DIR)/release-1.1/masks.txt
+
 handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-lef-compare
+	$(MAKE) --no-print-directory handoff-masks
 	$(MAKE) --no-print-directory handoff-check
 
 # sign-off folders from the flow's extraction
