@@ -3,7 +3,7 @@
 # Release 1.1's sources stay as they are. The change is a pair of patches in eco/narrow_reads/, applied to a
 # copy of rtl/ and tb/ under build/, and a script that makes it in metal on 1.1's final top database.
 
-.PHONY: eco-patch eco-sim eco-synth eco-layout eco-gds eco-equiv ci-eco eco-paths eco-cones
+.PHONY: eco-patch eco-sim eco-synth eco-layout eco-gds eco-equiv ci-eco eco-paths eco-cones eco-picture
 
 eco_name := narrow_reads
 eco_src := build/eco/$(eco_name)
@@ -104,3 +104,9 @@ eco-paths:
 eco-cones: $(top_dir)/synth.v $(eco_dir)/synth.v
 	python3 scripts/compare_cones.py --top wragby_ssa $(addprefix --macro-liberty ,$(top_macro_libs)) \
 		$(top_dir)/synth.v $(eco_dir)/synth.v --report $(eco_dir)/cones.txt
+
+# picture of the change for the documents
+eco-picture: $(eco_dir)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=wragby_ssa BUILD_DIR=$(eco_dir) openroad -no_splash -exit eco/$(eco_name)/picture.tcl
+	@mkdir -p doc/images
+	cp $(eco_dir)/reports/functional_eco.png doc/images/wragby_ssa_$(eco_name).png
