@@ -228,3 +228,38 @@ These findings came from the review of release 1.0 (run 015). Release 1.1 takes 
      - low
      - Each is a ``[[fault]]`` of a sign-off configuration: reset simulation and hand-off read-back in the tile's, scan shift, flat timing, layout figures (SLVT share and spare cells) and metal width in the top's.
      - sign-off ``faults`` of both levels
+
+Review of release 1.1
+---------------------
+
+These findings came from the review of release 1.1 (runs 017 and 018). Release 1.2 takes them with its functional ECO, and ``runs/019-functional-eco.rst`` and ``runs/020-release-1.2.rst`` hold the runs behind each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The spare check was seen to fail only through its count ("has no spare cells").
+     - low
+     - Fixed. The top's sign-off plants ``spare_gap``, which renames the spare groups in the quarter of the die that holds the most of them (eight groups), so that ``make layout-figures`` finds logic 102.5 to 104.3 um from a spare of every kind and fails on the reach alone.
+     - sign-off ``faults`` of the top
+   * - E2
+     - The control mutant in the status crossing survives: the status bank loads while the status request is high.
+     - low
+     - Handled in part. The top bench's simulator runs bind a check into every ``cdc_bridge`` that fails a run when the status bank changes while the four-phase loop is busy (``tb/top/crossing_checks.sv``). With the load enable changed to ``!sack_c``, 11 of the 12 runs fail. The patched bench of release 1.2 carries it. The sign-off's bench may not reach inside the design, so its mutant check still counts the change as a survivor (19 of 20 control mutants caught, against a bar of 14).
+     - ``make top-sim`` and ``make eco-sim``, both in CI
+   * - E3
+     - The stream inputs' hold buffers are still put in on estimates (D3), and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage.
+     - medium
+     - Open. Both belong to the clock stage, and release 1.2 keeps release 1.1's base layers, so they wait for the next release that rebuilds the layout. The README lists them.
+     - none yet
+   * - E4
+     - The README's paragraph on the hand-off views is long.
+     - low
+     - The README keeps one line on the hand-off, and the detail is in ``doc/integration.rst`` and the run records.
+     - the README

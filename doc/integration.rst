@@ -143,6 +143,48 @@ Power
 
 The macro draws 149.0 mW at TT at the sustained workload (the bench run ``test=workload``, one sparse output tile of K = 256 every 128 cycles), sign-off's ``power_mw`` of the top in run 014 with the parasitics of the final layout. Of that, 126.4 mW is in the macros: each tile at the power of its own sign-off run (3.69 mW) and each SRAM at its Liberty power plus 3 mW, taken as an upper bound, so the figure is an estimate. The static drop at that power is 1.94% inside the top (VSS; 1.84% on VDD) and 0.127% inside a tile.
 
+Release 1.2
+-----------
+
+Release 1.2 serves byte and halfword reads of the registers. A read of ``ahb_hsize`` 0 or 1 gets OKAY with no wait state and the whole register word, as a word read does, and ``ID`` reads version 0x02. Release 1.1 answers such reads with the two-cycle ERROR response. Nothing else changes at the ports, and the tile is release 1.1's.
+
+The change was made in metal on release 1.1's final top (``eco/narrow_reads/README.rst``). No cell was added, removed, resized or moved, fill included, and the clock tree is 1.1's. ``make handoff-lef-compare`` writes 1.1's top abstract with the same script and finds the two LEF files equal, so you can keep 1.1's abstract. ``make handoff-masks`` compares the two top GDS files layer by layer: M2, M3, M4 and M5 and the vias V1 to V4 differ, and every other layer, the base layers and the placements are the same. M1 has five more shapes, the M1 pads of new VIA12 cuts, which lie on M1 that was there already.
+
+Seven spare cells of group 09, beside the AHB-Lite slave's logic, were used:
+
+=====================  ==================  ==========  ================================================
+Spare                  Cell                Distance    Function
+=====================  ==================  ==========  ================================================
+``spare_09_inv_0``     INVx1_ASAP7_75t_L   5.1 um      size bit 1 inverted
+``spare_09_oai21_0``   OAI21x1_ASAP7_75t_L 5.6 um      size bit 1 forced high for a narrow read
+``spare_09_nand2_0``   NAND2x1_ASAP7_75t_L 4.9 um      narrow read
+``spare_09_and2_0``    AND2x2_ASAP7_75t_L  3.8 um      size bit 0 forced low for a narrow read
+``spare_09_nor2_1``    NOR2x1_ASAP7_75t_L  2.3 um      read data bit 8 cleared for ``ID``
+``spare_09_inv_1``     INVx1_ASAP7_75t_L   3.8 um      ``ID`` select inverted
+``spare_09_nand2_1``   NAND2x1_ASAP7_75t_L 4.0 um      read data bit 9 set for ``ID``
+=====================  ==================  ==========  ================================================
+
+Seventeen nets changed their pins and were routed again, on M2 to M4 with their pins on M1. The router moved five neighbours to make room (``_08720_``, ``_08758_``, ``_12241_``, ``net66210`` and ``net76673``), one of them on M5, so sign-off counts 22 rerouted nets. ``build/wragby_ssa_narrow_reads/reports/functional_eco.txt`` lists the seventeen.
+
+The changed paths keep ample slack. Each figure is the worst slack through the pin, on each layout's own sign-off parasitics (``make eco-paths``):
+
+=====================================  ===========  ===========  ===========  ===========
+Pin                                    Setup SS     Setup SS     Hold FF      Hold FF
+                                       1.1 (ps)     1.2 (ps)     1.1 (ps)     1.2 (ps)
+=====================================  ===========  ===========  ===========  ===========
+``ahb_hsize[0]``                       194.2        165.2        60.8         74.3
+``ahb_hsize[1]``                       186.5        101.4        66.4         82.8
+``ahb_hsize[2]``                       190.7        117.0        62.4         66.2
+``ahb_hwrite``                         201.9        120.7        41.0         44.4
+``ahb_hrdata[8]``                      164.1        143.2        80.1         91.0
+``ahb_hrdata[9]``                      155.4        138.9        71.1         77.0
+``u_ahb.phase[1]`` D                   229.1        173.1        32.1         32.0
+``u_ahb.ahb_hreadyout`` D              179.7        117.7        41.0         44.4
+``u_ahb.ahb_hresp`` D                  157.3        101.4        36.6         36.5
+=====================================  ===========  ===========  ===========  ===========
+
+The whole top's worst slack is that of release 1.1, since no other path changed. ``make handoff`` writes release 1.2's views, the top's from the changed layout and the tile's of 1.1, and ``make handoff-check`` compares them with flat timing as before. ``make handoff HANDOFF_TOP_LAYOUT=wragby_ssa`` writes release 1.1's top instead.
+
 What was not run
 ----------------
 

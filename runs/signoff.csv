@@ -27,3 +27,19 @@ wragby_ssa,setup_slack_ns,0.015671
 wragby_ssa,synth_cells,13257
 wragby_ssa,timed_endpoints,29057
 wragby_ssa,wire_length_um,642411
+wragby_ssa_narrow_reads,bench_backpressure_cycles,6621
+wragby_ssa_narrow_reads,bench_dense_output_tile_cycles,256
+wragby_ssa_narrow_reads,bench_output_tile_cycles,128
+wragby_ssa_narrow_reads,cell_area_um2,4285.48
+wragby_ssa_narrow_reads,core_area_um2,101397
+wragby_ssa_narrow_reads,die_area_um2,104245
+wragby_ssa_narrow_reads,excepted_endpoints,788
+wragby_ssa_narrow_reads,exceptions,16
+wragby_ssa_narrow_reads,hold_slack_ns,0.01385
+wragby_ssa_narrow_reads,max_delays_ns,0.714
+wragby_ssa_narrow_reads,period_ns,0.714
+wragby_ssa_narrow_reads,power_mw,149.622
+wragby_ssa_narrow_reads,setup_slack_ns,0.015671
+wragby_ssa_narrow_reads,synth_cells,13166
+wragby_ssa_narrow_reads,timed_endpoints,29057
+wragby_ssa_narrow_reads,wire_length_um,642459

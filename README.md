@@ -4,43 +4,48 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-**Release 1.1 is commit cb892e9** (tag `release-1.1`, run 018), signed off at both levels. It adds spare cells to both levels and takes the review of release 1.0 (`doc/design_review.rst`, D1 to D8). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of cb892e9 gave **SIGNOFF PASS** for `ssa_tile` (29 checks) and `wragby_ssa` (31 checks) under the release bars, and `make checks` passed; `make signoff SIGNOFF_ARGS=--record` on 82caf6a, which differs from it only in documents and the record, gave the figures below (run 017, `runs/017-release-1.1-sign-off.rst`). Release 1.0 is commit 6691556 (tag `release-1.0`, run 015).
+**Release 1.2 is the commit tagged `release-1.2`**. It is release 1.1 with one fix made in metal alone: byte and halfword reads of the registers are served as word reads, and `ID` reads version 0x02 (`doc/interface.rst`). Its sign-off covers `ssa_tile`, `wragby_ssa` (release 1.1's top, rebuilt from its own sources) and `wragby_ssa_narrow_reads` (the top after the fix). Each gave **SIGNOFF PASS** in run 019, and the project's checks of both tops passed (`runs/019-functional-eco.rst`). Release 1.1 is commit cb892e9 (tag `release-1.1`, run 018) and release 1.0 is commit 6691556 (tag `release-1.0`, run 015). Neither commit is changed by 1.2, whose functional ECO leaves 1.1's sources as they are.
 
 ## Targets and results
 
-Every figure is from run 017, `make signoff` on a clean checkout of commit 82caf6a (`--record`), unless the last column names another run. Spare cells are included in every figure.
+Release 1.1's figures are from run 017 (`make signoff --record` on a clean checkout of 82caf6a), which run 019 gave again. Release 1.2's are from run 019: the sign-off of `wragby_ssa_narrow_reads` with `--record` and `make checks-eco` on the changed top, with release 1.1's tiles. Spare cells are included in every figure.
 
-| Target | Specification | Tile | Top | Run |
+| Target | Specification | Tile | Top, release 1.1 | Top, release 1.2 |
 |---|---|---|---|---|
-| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +15.7 ps (SS), hold +13.9 ps (FF); flat timing setup +15.1 ps (SS), hold +13.3 ps (FF) | 017 |
-| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | 017 |
-| scan shift | 100 MHz, full scan, clock gating | met; 2 chains of 2,628 flops shift correctly | met; chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | 017 |
-| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met; port register skew 11.8 ps (SS) | met; port register skew 9.5 ps (SS) against 35.7 | 017 |
-| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.0 ps | 017 |
-| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5, supply pins on M5 | signals M2 to M7, mesh M5 to M9, supply pins on M9 | 017 |
-| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 335.2 to 374.6 ps at SS on flat timing | 017 |
-| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 39.4 ps block-wide and 28.2 ps in each tile at SS on flat timing | 017 |
-| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 017 |
-| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.63% VSS; 1.80% with the tile's | 017 |
-| power at the sustained workload | reported | 3.76 mW (TT), of which the spares leak 0.28 uW | 149.6 mW (TT), an estimate: SRAMs at their typical Liberty power plus 3 mW each; the spares leak 0.47 uW | 017 |
-| SLVT share | at most 25% of cells | 11.2% (11.4% without the spares) | 7.2% (7.3% without the spares), and 10.7% over the whole block | 017 |
-| utilization | 68% at the start of placement | 67.8% at the floorplan, 76.2% routed (75.5% without the spares) | 70.52% (70.45% without the spares) | 017 |
-| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1), channels 10.8 um | 017 |
-| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups (1.15%), farthest 25.0 um | 513 in 27 groups (1.68%), farthest 45.9 um | 017 |
-| router and DRC markers | none | 0 and 0 (36 of 63 windows drawn, and seeds 1 and 2 on the same DEF in run 016) | 0 and 0 (214 of 1,066 windows drawn, and seeds 1 to 4, 0 judged markers each); M4.W.5 and M5.W.5 checked over the whole GDS, 0 | 017 |
-| window read ports | worst slack at SS, reported | +45.8 ps alone (the tile's final stage report) | +45.5 ps at SS on flat timing | 017 |
-| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | 017 |
-| cells | planned: first synthesis at `COLUMNS` = 4 (21,785 a tile, 13,151 in the top's own logic) | 21,785 synthesized, 26,458 placed (26,154 without the spares) | 13,257 synthesized, 30,587 placed (30,074 without the spares); 242,251 placed in the whole block | 017 |
+| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +15.7 ps (SS), hold +13.9 ps (FF); flat timing +15.1 and +13.3 ps | the same: +15.7 and +13.9 ps; flat timing +15.1 and +13.3 ps |
+| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | met; the changed AHB-Lite paths keep at least +101.4 ps setup (SS) and +32.0 ps hold (FF) |
+| scan shift | 100 MHz, full scan, clock gating | 2 chains of 2,628 flops shift correctly | chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk` | the same chains, flop for flop, shift correctly |
+| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met | met | met |
+| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.0 ps | 42.0 ps |
+| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5 | signals M2 to M7, mesh M5 to M9 | the fix on M1 to M5; M6 and above as in 1.1 |
+| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 335.2 to 374.6 ps at SS on flat timing | the same |
+| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 39.4 ps block-wide, 28.2 ps in each tile (SS, flat) | the same |
+| throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 128 and 256 cycles |
+| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.63% VSS | 1.63% (worst rail) |
+| power at the sustained workload | reported | 3.76 mW (TT) | 149.6 mW (TT), an estimate on the SRAMs' typical views | 149.6 mW (TT), an estimate |
+| SLVT share | at most 25% of cells | 11.2% | 7.2% | 7.2% |
+| utilization | 68% at the start of placement | 76.2% routed | 70.52% | 70.52% |
+| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1) | the same; the LEF equals 1.1's |
+| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups, farthest 25.0 um | 513 in 27 groups (1.68%), farthest 45.9 um | 7 used (group 09); the free ones reach 62.5 um at worst (AND2), over 50 |
+| metal-only change | no cell added, removed, resized or moved; at most 34 nets rerouted | | | 0, 0, 0 and 0 cells; 22 nets rerouted |
+| router and DRC markers | none | 0 and 0 | 0 and 0 (214 of 1,066 windows drawn) | 0 and 0 (214 of 1,066 windows drawn) |
+| window read ports | worst slack at SS, reported | +45.8 ps alone | +45.5 ps at SS on flat timing | +45.5 ps |
+| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | |
+| cells | planned: first synthesis at `COLUMNS` = 4 | 21,785 synthesized, 26,458 placed | 13,257 synthesized, 30,587 placed | 13,166 synthesized from the patched RTL, 30,587 placed |
 
 The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
 
+## Release 1.2
+
+Release 1.2 changes release 1.1's final top in metal alone. The RTL and bench changes are patches in `eco/narrow_reads/`, which `make eco-patch` applies to a copy under `build/`, and `eco/narrow_reads/functional_eco.tcl` makes the change on `build/wragby_ssa/final.odb` from seven spare cells of one group beside the AHB-Lite slave. `eco/narrow_reads/README.rst` derives the change from the patched RTL's synthesis, and `doc/integration.rst` (section *Release 1.2*) lists the spares, the rerouted nets, the mask layers that differ (M2 to M5 and V1 to V4) and the timing of the changed paths. Release 1.1's sources are untouched, so `make` still rebuilds and signs off 1.1 as well.
+
+<img src="doc/images/wragby_ssa_narrow_reads.png" width="420" alt="The functional ECO's wires and the cells that they join, every other cell and wire left out">
+
 ## Spare cells
 
-Both levels carry spare cells for a fix in metal alone: groups of inverters, buffers, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, an AO22 as a multiplexer, two scan flip-flops and a flip-flop with reset, each with its own tie cells. Their inputs are tied, their outputs open, and no repair step may touch them. The mix, the grouping, the reach and the choice to tie the flip-flops' clock pins are in the specification (section *Spare cells*), and `make layout-figures` checks them on the final layouts.
+Both levels carry spare cells for a fix in metal alone: groups of inverters, buffers, NAND2, NOR2, AND2, AOI21, OAI21, XOR2, an AO22 as a multiplexer, two scan flip-flops and a flip-flop with reset, each with its own tie cells. The mix, the grouping and the reach are in the specification (section *Spare cells*), and `make layout-figures` checks them on the final layouts.
 
 <img src="doc/images/ssa_tile_spares.png" width="360" alt="The tile's sixteen spare groups, every other standard cell left out">
-
-The picture shows the tile with every standard cell but the spares left out. The top's groups are too small to draw at the scale of its picture, and `make layout-figures` lists where they stand.
 
 ## Building
 
@@ -48,16 +53,17 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,202 s on a clean clone of e2d19eb) |
-| `make ci` | the function checks of both levels, the tile to its final layout and the top through its timing ECO, both equivalence proofs, the early checks and the floorplan check |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, then the sign-off command on both levels and the project's own checks (about 90 minutes on 15 cores) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check`, which reads them all back |
+| `.ci/run` | the test command: `make ci` from an empty home |
+| `make ci` | the function checks of both levels and of release 1.2's patched design, the tile to its final layout, the top through its timing ECO and its fill, the functional ECO, the equivalence proofs, the early checks and the floorplan check |
+| `make signoff` | every level from a clean checkout to GDS, both ECOs included, then the sign-off command on `ssa_tile`, `wragby_ssa` and `wragby_ssa_narrow_reads`, and the project's own checks of both tops |
+| `make handoff` | release 1.2's hand-off views in `build/handoff/` (the changed top, 1.1's tile), the comparison of the top's LEF and masks with 1.1's, then `make handoff-check` |
+| `make eco-patch`, `make eco-layout`, `make eco-equiv`, ... | the functional ECO's steps (`functional_eco.mk`) |
 | `make tile-place`, `make top-eco`, ... | one stage of one level, redone only when the content of an input changes |
-| `make checks` | the project's own checks: scan shift, four-state reset, flat timing, layout figures, metal end widths |
+| `make checks`, `make checks-eco` | the project's own checks of release 1.1 and of the changed top |
 
 ## Hand-off views
 
-`make handoff` writes, for `ssa_tile` and `wragby_ssa`, the GDS (the top's with the tiles merged), the LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF at each corner and SDC for the `func` and `shift` modes. How to use them is in `doc/integration.rst`. `make handoff-check` compares the top's port timing on its own view with flat timing, setup and hold at SS within 10 ps and hold at FF within 6 ps. After run 017, `make handoff` and `make handoff-check` passed on its layouts (13.3 minutes for the constraints and the check, with the views of the first hand-off run): the worst differences were -4.0 ps for setup at SS (AHB-Lite inputs), -8.1 ps for hold at SS and -3.9 ps for hold at FF (both on `hresetn`). The hand-off SDC serves every corner, so it names the register nearest the mean arrival at SS, TT and FF at once (a change made after the `release-1.1` tag, whose `make handoff` names the register picked at SS alone, 7.6 ps before the mean at FF, which tightens hold there); on it the activation inputs keep +14.3 ps of hold at FF on flat timing and +15.8 ps on the view (sign-off, which picks a register at each corner, reads +13.9 ps).
+`doc/integration.rst` describes the views and how to use them, and the run records give the hand-off check's figures.
 
 ## Contents
 
@@ -69,6 +75,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 | `tb/`, `tests/cases/` | the testbenches and the cases that the model generates |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `handoff.mk` | the flow library, the setup, floorplan, clock and ECO scripts of each level, and the hand-off views |
+| `eco/`, `functional_eco.mk` | release 1.2's functional ECO: its patches, script and notes |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and their hooks |
@@ -78,8 +85,9 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 `signoff/pending` is empty. These items stand:
 
-- The stream inputs' hold buffers are still put in on estimates before routing, which misjudge those registers' clock by up to 20 ps in either direction. In run 017 none was stale, and the ECO took none back.
-- The top's DRC deck draws 214 of 1,066 windows a run. Seeds 1 to 4 drew others on run 017's layout, with no judged marker (`runs/017-release-1.1-sign-off.rst`). `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
+- The stream inputs' hold buffers are still put in on estimates before routing, and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage. Both wait for a release that rebuilds the layout, since release 1.2 keeps 1.1's base layers.
+- After the functional ECO, the free spares of four kinds (INV, NAND2, AND2, OAI21) reach 60.4 to 62.5 um around group 09, over the 50 um of the spares as placed. A later fix there takes those gates from farther away.
+- The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught).
+- The top's DRC deck draws 214 of 1,066 windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
-- One control mutant of the top survives in the status crossing (`tb/README.rst`). The long-counter mutant is now caught by the `long_layer` run.
-- The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size. The top takes `COLUMNS` as a fixed value, so only the tile can be elaborated at 2 or 3.
+- The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
