@@ -43,7 +43,7 @@ $(eco_dir)/synth.v: $(eco_dir)/synth.hash
 eco-synth: $(eco_dir)/synth.v
 
 # the change in metal on release 1.1's final top database
-$(eco_dir)/final.hash: $(top_dir)/final.odb eco/$(eco_name)/functional_eco.tcl flow/wragby_ssa/setup.tcl $(routed_lib) \
+$(eco_dir)/final.hash: $(top_dir)/final.def eco/$(eco_name)/functional_eco.tcl flow/wragby_ssa/setup.tcl $(routed_lib) \
 		flow/lib/save.tcl constraints/wragby_ssa.func.sdc $(tile_views) tools/tools.mk FORCE
 	$(hash_inputs)
 
