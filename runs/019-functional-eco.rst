@@ -92,6 +92,8 @@ reach: INV 60.4, NAND2 60.5, AND2 62.5 and OAI21 61.8 um, over the 50 um that th
 check first failed on that reach, and now reports it, since the limit holds for the spares as placed and a
 used spare cannot be put back.
 
+``doc/images/wragby_ssa_narrow_reads.png`` (``make eco-picture``) shows the changed nets' wires and the cells that they join, with every other cell and wire left out.
+
 ``make eco-equiv`` proved the ECO's netlist equal to the patched RTL, and the bench of release 1.2 passed
 its 12 runs in the simulator (``make eco-sim``) and in sign-off's ``bench`` and ``gatesim``.
 

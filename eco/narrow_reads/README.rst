@@ -71,3 +71,8 @@ Spare                  Kind       Distance    Function
 Distances are from the centre of the logic that the gate joins, for the size gates the pins of size bit 1's net, for the read data gates the inverter that they replace.
 
 Seventeen nets change their pins: the four nets that the logic read from the size and write inputs, the ID select, both inverters' inputs and outputs, the seven new nets, and the tie net of group 09. Only these lose their wires. They are routed again with the routing guides held to M2 to M4, and reach the spares' pins on M1. The router may move a neighbour's wire where the new wires need room, so sign-off's bound on rerouted nets is one neighbour for each changed net, 34 in all. Every layer above M5 is held unchanged in ``[frozen]``, so sign-off fails if the fix reaches M6 or above.
+
+Result
+------
+
+In run 019 sign-off counted no cell added, removed, resized or moved and 22 rerouted nets, the 17 above and five neighbours, one of them moved on M5. The changed top kept release 1.1's slack, +15.7 ps of setup at SS and +13.9 ps of hold at FF, and the changed paths at least +101.4 ps of setup and +32.0 ps of hold (``make eco-paths``). ``runs/019-functional-eco.rst`` records the run and the two tries that were not kept.
