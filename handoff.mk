@@ -136,9 +136,11 @@ handoff-masks: $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.gds
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(HANDOFF_BUILD)/wragby_ssa/final.gds $< \
 		--report $(HANDOFF_DIR)/release-1.1/masks.txt
 
+# The comparisons with release 1.1 need the top, so a run of the tile alone leaves them out.
 handoff: handoff-views
-	$(MAKE) --no-print-directory handoff-lef-compare
-	$(MAKE) --no-print-directory handoff-masks
+	@if echo " $(HANDOFF_LEVELS) " | grep -q " wragby_ssa "; then \
+		$(MAKE) --no-print-directory handoff-lef-compare && $(MAKE) --no-print-directory handoff-masks; \
+	fi
 	$(MAKE) --no-print-directory handoff-check
 
 # sign-off folders from the flow's extraction
