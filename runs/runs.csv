@@ -38,3 +38,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 019,d50f6f0,ssa_tile,sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
 019,d50f6f0,wragby_ssa,sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
 019,6094839,wragby_ssa_narrow_reads,functional ECO sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
+020,ef7d6de,ssa_tile,release sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
+020,ef7d6de,wragby_ssa,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
+020,ef7d6de,wragby_ssa_narrow_reads,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587

@@ -4,11 +4,11 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-**Release 1.2 is the commit tagged `release-1.2`**. It is release 1.1 with one fix made in metal alone: byte and halfword reads of the registers are served as word reads, and `ID` reads version 0x02 (`doc/interface.rst`). Its sign-off covers `ssa_tile`, `wragby_ssa` (release 1.1's top, rebuilt from its own sources) and `wragby_ssa_narrow_reads` (the top after the fix). Each gave **SIGNOFF PASS** in run 019, and the project's checks of both tops passed (`runs/019-functional-eco.rst`). Release 1.1 is commit cb892e9 (tag `release-1.1`, run 018) and release 1.0 is commit 6691556 (tag `release-1.0`, run 015). Neither commit is changed by 1.2, whose functional ECO leaves 1.1's sources as they are.
+**Release 1.2 is commit ef7d6de** (tag `release-1.2`, run 020). It is release 1.1 with one fix made in metal alone: byte and halfword reads of the registers are served as word reads, and `ID` reads version 0x02 (`doc/interface.rst`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of ef7d6de gave **SIGNOFF PASS** for `ssa_tile`, `wragby_ssa` (release 1.1's top, rebuilt from its own sources) and `wragby_ssa_narrow_reads` (the top after the fix), and `make checks` and `make checks-eco` passed (`runs/020-release-1.2.rst`). Release 1.1 is commit cb892e9 (tag `release-1.1`, run 018) and release 1.0 is commit 6691556 (tag `release-1.0`, run 015). Neither commit is changed by 1.2, whose functional ECO leaves 1.1's sources as they are.
 
 ## Targets and results
 
-Release 1.1's figures are from run 017 (`make signoff --record` on a clean checkout of 82caf6a), which run 019 gave again. Release 1.2's are from run 019: the sign-off of `wragby_ssa_narrow_reads` with `--record` and `make checks-eco` on the changed top, with release 1.1's tiles. Spare cells are included in every figure.
+Release 1.1's figures are from run 017 (`make signoff --record` on a clean checkout of 82caf6a). Release 1.2's are from run 019, the sign-off of `wragby_ssa_narrow_reads` with `--record` and `make checks-eco` on the changed top with release 1.1's tiles. Run 020 rebuilt all three layouts identically on ef7d6de and matched every recorded figure. Spare cells are included in every figure.
 
 | Target | Specification | Tile | Top, release 1.1 | Top, release 1.2 |
 |---|---|---|---|---|
@@ -53,7 +53,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home |
+| `.ci/run` | the test command: `make ci` from an empty home (CITIME) |
 | `make ci` | the function checks of both levels and of release 1.2's patched design, the tile to its final layout, the top through its timing ECO and its fill, the functional ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, both ECOs included, then the sign-off command on `ssa_tile`, `wragby_ssa` and `wragby_ssa_narrow_reads`, and the project's own checks of both tops |
 | `make handoff` | release 1.2's hand-off views in `build/handoff/` (the changed top, 1.1's tile), the comparison of the top's LEF and masks with 1.1's, then `make handoff-check` |
