@@ -53,7 +53,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (CITIME) |
+| `.ci/run` | the test command: `make ci` from an empty home (1,065 s on a clean clone of 0ad34b7) |
 | `make ci` | the function checks of both levels and of release 1.2's patched design, the tile to its final layout, the top through its timing ECO and its fill, the functional ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, both ECOs included, then the sign-off command on `ssa_tile`, `wragby_ssa` and `wragby_ssa_narrow_reads`, and the project's own checks of both tops |
 | `make handoff` | release 1.2's hand-off views in `build/handoff/` (the changed top, 1.1's tile), the comparison of the top's LEF and masks with 1.1's, then `make handoff-check` |
