@@ -51,7 +51,7 @@ not kept. With the guides alone held low, the 17 changed nets run on M1 to M4, a
 neighbours, one of them on M5.
 
 Sign-off's ``[frozen]`` table names the layers that must stay as they were. The first configuration listed
-the layers that the fix routes on, as the change request words it, and ``frozen`` failed on each of them
+the layers that the fix routes on, and ``frozen`` failed on each of them
 (``layer/M1: 18 changes`` and so on). The table now holds V5 to M9, which must not change, and its reason
 names the layers that the fix routes on.
 
