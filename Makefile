@@ -5,7 +5,7 @@ SHELL := bash
 .PHONY: FORCE all ci signoff clean \
 	tile-synth tile-floorplan tile-place tile-clock tile-groute tile-route tile-eco tile-final tile-gds tile-abstract tile-picture tile-sim tile-equiv \
 	top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-gds top-picture top-sim \
-	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff signoff-tile signoff-top signoff-eco
+	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff signoff-tile signoff-top
 
 include tools/tools.mk
 include tools/checks.mk
@@ -274,12 +274,10 @@ top-picture: $(top_dir)/final.def
 # since they look inside the design (tb/README.rst).
 signoff_out := build/signoff/ci
 
-ci-function: eco-patch
+ci-function:
 	signoff run signoff/ssa_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(signoff_out)/ssa_tile.function
 	signoff run signoff/wragby_ssa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(signoff_out)/wragby_ssa.function
-	signoff run signoff/wragby_ssa_$(eco_name).toml --only lock,design,bench -j $(THREADS) \
-		--out $(signoff_out)/wragby_ssa_$(eco_name).function
-	$(MAKE) --no-print-directory top-sim eco-sim
+	$(MAKE) --no-print-directory top-sim
 
 ci-early: $(tile_dir)/place.def $(top_dir)/place.def
 	signoff run signoff/ssa_tile.toml --early $(tile_dir)/place.def -j $(THREADS) --out $(signoff_out)/ssa_tile.early
@@ -291,8 +289,7 @@ ci-floorplan: $(tile_dir)/place.def $(top_dir)/place.def
 
 # routed gates
 # The tile is taken to its final database, whose views the top needs, and the top through detailed routing
-# and its timing ECO, which mends the last setup misses of the routed top. Release 1.2's functional ECO is
-# then made on the top's final database and proved equal to the patched RTL. A router marker or a negative
+# and its timing ECO, which mends the last setup misses of the routed top. A router marker or a negative
 # slack fails unless signoff/pending lists it.
 ci-route: $(tile_dir)/final.def $(top_dir)/eco.def
 	python3 flow/lib/check_stage.py ssa_tile $(tile_dir)/reports/final.txt
@@ -308,28 +305,23 @@ ci-layout:
 	$(MAKE) ci-route
 	$(MAKE) tile-equiv top-equiv
 	$(MAKE) ci-floorplan ci-early
-	$(MAKE) ci-eco
 
 # full sign-off
 # Each level is built to GDS, ECO included, and judged. The tile is judged while the top is built from its
 # views, and the top's run comes after the tile's, since its levels and power checks read the tile's run.
-# Release 1.2's functional ECO is made on the top's final database while the top is judged, and judged last.
 # Every step runs even if an earlier judgement fails, and the target fails at the end if any did.
 # SIGNOFF_ARGS passes options such as --record or --release to every run.
 SIGNOFF_ARGS ?=
 signoff_top_threads := 8
-signoff_levels := ssa_tile wragby_ssa wragby_ssa_narrow_reads
+signoff_levels := ssa_tile wragby_ssa
 
 signoff:
 	$(MAKE) tile-gds tile-abstract
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 signoff-tile top-gds || failed="$$failed ssa_tile"; \
 	[ -f $(top_dir)/final.gds ] || { echo "signoff: no GDS of wragby_ssa"; exit 1; }; \
-	$(MAKE) --no-print-directory -j2 signoff-top eco-gds || failed="$$failed wragby_ssa"; \
-	[ -f $(eco_dir)/final.gds ] || { echo "signoff: no GDS of the functional ECO"; exit 1; }; \
-	$(MAKE) --no-print-directory eco-synth signoff-eco || failed="$$failed wragby_ssa_narrow_reads"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed wragby_ssa"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory checks-eco || failed="$$failed checks-eco"; \
 	for level in $(signoff_levels); do \
 		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 			build/signoff/$$level/report.json 2>/dev/null); \
@@ -342,14 +334,10 @@ signoff:
 signoff-top:
 	signoff run signoff/wragby_ssa.toml -j $(signoff_top_threads) $(SIGNOFF_ARGS) --out build/signoff/wragby_ssa
 
-signoff-eco: eco-patch
-	signoff run signoff/wragby_ssa_$(eco_name).toml -j $(signoff_top_threads) $(SIGNOFF_ARGS) --out build/signoff/wragby_ssa_$(eco_name)
-
 signoff-tile:
 	signoff run signoff/ssa_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/ssa_tile
 
 include handoff.mk
-include functional_eco.mk
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-views handoff-check handoff-lef-compare handoff-masks $(addprefix trial-signoff-,ssa_tile wragby_ssa)
+.PHONY: handoff handoff-views handoff-check $(addprefix trial-signoff-,ssa_tile wragby_ssa)
 
 # inputs and outputs
 # The views come from each level's final layout in build/ and its sign-off run, so make signoff comes first.
@@ -16,11 +16,8 @@ handoff_logs := $(HANDOFF_DIR)/logs
 corner_name = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # layout of each level
-# Release 1.2 hands over the top after its functional ECO, with release 1.1's tile. HANDOFF_TOP_LAYOUT=wragby_ssa
-# gives release 1.1's top.
-HANDOFF_TOP_LAYOUT ?= wragby_ssa_narrow_reads
 handoff_layout_ssa_tile := ssa_tile
-handoff_layout_wragby_ssa := $(HANDOFF_TOP_LAYOUT)
+handoff_layout_wragby_ssa := wragby_ssa
 handoff_layout = $(HANDOFF_BUILD)/$(handoff_layout_$(1))
 handoff_parasitics = $(HANDOFF_SIGNOFF)/$(handoff_layout_$(1))/parasitics
 
@@ -110,37 +107,7 @@ handoff-check:
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --levels "$(HANDOFF_LEVELS)" --timer "sta -no_splash -threads 4 -exit" \
 		--reader "openroad -no_splash -threads 4 -exit" --out $(HANDOFF_CHECK_OUT)
 
-# top abstract against release 1.1's
-# Pins and outline are frozen by the functional ECO, so the top's LEF must be that of release 1.1's layout,
-# written by the same script.
-handoff_lef_11 := $(HANDOFF_DIR)/release-1.1/wragby_ssa.lef
-
-$(handoff_lef_11): $(HANDOFF_BUILD)/wragby_ssa/final.odb flow/lib/handoff_abstract.tcl flow/wragby_ssa/setup.tcl $(open_stage)
-	@echo "handoff: abstract of release 1.1's top"
-	@mkdir -p $(@D) $(handoff_logs)/release-1.1
-	HANDOFF_LAYOUT=$(HANDOFF_BUILD)/wragby_ssa HANDOFF_OUT=$(@D) \
-		$(call pnr_stage,wragby_ssa,$(handoff_logs)/release-1.1,abstract,flow/lib/handoff_abstract.tcl)
-
-handoff-lef-compare: $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef
-	@if diff -q $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef > /dev/null; then \
-		echo "handoff: the top's LEF equals release 1.1's"; \
-	else \
-		diff $(handoff_lef_11) $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.lef | head -20; \
-		echo "handoff: the top's LEF differs from release 1.1's: FAIL"; exit 1; \
-	fi
-
-# mask layers against release 1.1's
-# Each GDS layer of the top is compared with release 1.1's top, shape by shape, and placements too. Only the
-# metals and vias that the functional ECO routes on may differ (doc/integration.rst).
-handoff-masks: $(HANDOFF_DIR)/wragby_ssa/wragby_ssa.gds
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(HANDOFF_BUILD)/wragby_ssa/final.gds $< \
-		--report $(HANDOFF_DIR)/release-1.1/masks.txt
-
-# The comparisons with release 1.1 need the top, so a run of the tile alone leaves them out.
 handoff: handoff-views
-	@if echo " $(HANDOFF_LEVELS) " | grep -q " wragby_ssa "; then \
-		$(MAKE) --no-print-directory handoff-lef-compare && $(MAKE) --no-print-directory handoff-masks; \
-	fi
 	$(MAKE) --no-print-directory handoff-check
 
 # sign-off folders from the flow's extraction

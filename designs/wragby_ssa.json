@@ -70,7 +70,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke +then=narrow_reads",
       "+test=cases",
       "+test=sparse",
       "+test=dense",

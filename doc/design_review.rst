@@ -251,8 +251,8 @@ These findings came from the review of release 1.1 (runs 017 and 018). Release 1
    * - E2
      - The control mutant in the status crossing survives: the status bank loads while the status request is high.
      - low
-     - Handled in part. The top bench's simulator runs bind a check into every ``cdc_bridge`` that fails a run when the status bank changes while the four-phase loop is busy (``tb/top/crossing_checks.sv``). With the load enable changed to ``!sack_c``, 11 of the 12 runs fail. The patched bench of release 1.2 carries it. The sign-off's bench may not reach inside the design, so its mutant check still counts the change as a survivor (19 of 20 control mutants caught, against a bar of 14).
-     - ``make top-sim`` and ``make eco-sim``, both in CI
+     - Handled in part. The top bench's simulator runs bind a check into every ``cdc_bridge`` that fails a run when the status bank changes while the four-phase loop is busy (``tb/top/crossing_checks.sv``). With the load enable changed to ``!sack_c``, 11 of the 12 runs fail. The bench of release 1.2 carries it. The sign-off's bench may not reach inside the design, so its mutant check still counts the change as a survivor (19 of 20 control mutants caught, against a bar of 14).
+     - ``make top-sim`` in CI (``make eco-sim`` at release 1.2)
    * - E3
      - The stream inputs' hold buffers are still put in on estimates (D3), and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage.
      - medium

@@ -148,7 +148,7 @@ Release 1.2
 
 Release 1.2 serves byte and halfword reads of the registers. A read of ``ahb_hsize`` 0 or 1 gets OKAY with no wait state and the whole register word, as a word read does, and ``ID`` reads version 0x02. Release 1.1 answers such reads with the two-cycle ERROR response. Nothing else changes at the ports, and the tile is release 1.1's.
 
-The change was made in metal on release 1.1's final top (``eco/narrow_reads/README.rst``). No cell was added, removed, resized or moved, fill included, and the clock tree is 1.1's. ``make handoff-lef-compare`` writes 1.1's top abstract with the same script and finds the two LEF files equal, so you can keep 1.1's abstract. ``make handoff-masks`` compares the two top GDS files layer by layer: M2, M3, M4 and M5 and the vias V1 to V4 differ, and every other layer, the base layers and the placements are the same. M1 has five more shapes, the M1 pads of new VIA12 cuts, which lie on M1 that was there already.
+The change was made in metal on release 1.1's final top (``eco/narrow_reads/README.rst``). The make targets named in this section are in release 1.2's commit (ef7d6de). No cell was added, removed, resized or moved, fill included, and the clock tree is 1.1's. ``make handoff-lef-compare`` writes 1.1's top abstract with the same script and finds the two LEF files equal, so you can keep 1.1's abstract. ``make handoff-masks`` compares the two top GDS files layer by layer: M2, M3, M4 and M5 and the vias V1 to V4 differ, and every other layer, the base layers and the placements are the same. M1 has five more shapes, the M1 pads of new VIA12 cuts, which lie on M1 that was there already.
 
 Seven spare cells of group 09, beside the AHB-Lite slave's logic, were used:
 
@@ -183,7 +183,7 @@ Pin                                    Setup SS     Setup SS     Hold FF      Ho
 ``u_ahb.ahb_hresp`` D                  157.3        101.4        36.6         36.5
 =====================================  ===========  ===========  ===========  ===========
 
-The whole top's worst slack is that of release 1.1, since no other path changed. ``make handoff`` writes release 1.2's views, the top's from the changed layout and the tile's of 1.1, and ``make handoff-check`` compares them with flat timing as before. ``make handoff HANDOFF_TOP_LAYOUT=wragby_ssa`` writes release 1.1's top instead.
+The whole top's worst slack is that of release 1.1, since no other path changed. ``make handoff`` writes release 1.2's views, the top's from the changed layout and the tile's of 1.1, and ``make handoff-check`` compares them with flat timing as before.
 
 What was not run
 ----------------

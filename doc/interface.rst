@@ -92,12 +92,16 @@ Offset  Name          Access  Fields
 0x00    ``ID``        RO      31:16 0x5753, 15:8 version 0x02, 7:0 ``COLUMNS``
 0x04    ``LAYER``     RW      5:0 ``pairs`` (K/16), 8 ``dense``, 9 ``clear``, 10 ``drain``
 0x08    ``TILES``     RW      15:0 ``tiles``, output tiles in the layer
-0x0C    ``COMMAND``   WO      any write queues the layer that ``LAYER`` and ``TILES`` describe
+0x0C    ``COMMAND``   WO      any write queues the layer that ``LAYER`` and ``TILES`` describe, reads 0
 0x10    ``STATUS``    RO      0 ``in_reset``, 1 ``busy``, 3:2 ``queued``
 0x14    ``DONE``      RO      15:0 layers completed since the compute domain left reset
 ======  ============  ======  ==================================================================
 
 ``LAYER`` and ``TILES`` reset to zero with ``hresetn``.
+
+A read of ``COMMAND`` returns zero with OKAY and no wait state, at every size that a read may have, and has no other effect.
+
+``ID`` names the register map, not the speed grade. Releases 1.2 and 1.3 both read version 0x02, since they have the same registers and behaviour at every port. The 1.4 GHz and 1.5 GHz parts differ only in the clock period that they are timed for (:doc:`specification`, "Clocks, resets and crossings").
 
 ``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. A layer counts as done, and leaves ``queued``, in the cycle in which its last pass ends, so up to 22 cycles before the last result beat of its last output tile is offered. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
 

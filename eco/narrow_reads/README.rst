@@ -5,6 +5,8 @@ Release 1.2 serves byte and halfword reads of the registers. A read of ``ahb_hsi
 
 The change is made in metal on release 1.1's final top database, from the spare cells that 1.1 carries. Every cell of 1.1, fill included, stays where it is, and the tile does not change. Release 1.1's RTL, constraints and flow scripts are not edited, so ``make`` still builds 1.1's databases.
 
+This folder is the record of release 1.2, which builds from its own commit (ef7d6de). The make targets below, the sign-off configuration ``signoff/wragby_ssa_narrow_reads.toml`` and ``scripts/compare_cones.py`` are in that commit. From release 1.3 on, both patches are applied to ``rtl/`` and ``tb/`` and the layout is built from them, so the targets are no longer in the Makefile.
+
 Files
 -----
 

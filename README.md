@@ -4,7 +4,9 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
-**Release 1.2 is commit ef7d6de** (tag `release-1.2`, run 020). It is release 1.1 with one fix made in metal alone: byte and halfword reads of the registers are served as word reads, and `ID` reads version 0x02 (`doc/interface.rst`). `make signoff SIGNOFF_ARGS=--release` on a clean checkout of ef7d6de gave **SIGNOFF PASS** for `ssa_tile`, `wragby_ssa` (release 1.1's top, rebuilt from its own sources) and `wragby_ssa_narrow_reads` (the top after the fix), and `make checks` and `make checks-eco` passed (`runs/020-release-1.2.rst`). Release 1.1 is commit cb892e9 (tag `release-1.1`, run 018) and release 1.0 is commit 6691556 (tag `release-1.0`, run 015). Neither commit is changed by 1.2, whose functional ECO leaves 1.1's sources as they are.
+Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `release-1.0`, `release-1.1` and `release-1.2`, runs 015, 018 and 020), and each builds and signs off from its own checkout. Release 1.2 is release 1.1 with byte and halfword reads of the registers served as word reads, made in metal alone, and `ID` reading version 0x02 (`doc/interface.rst`). The testbench of release 1.2 is now locked with the limits, so the `lock` check of a sign-off run on any of those three commits fails on the bench files, which were locked after them. Their other checks are unchanged.
+
+The sources on main hold release 1.2's function (the RTL and bench changes that release 1.2 kept as patches) and are being closed as release 1.3, the 1.5 GHz speed grade (666 ps at SS) in the same outlines and with the same pins. Until release 1.3 is signed off, the figures below are those of the releases named in each column.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so t
 
 ## Release 1.2
 
-Release 1.2 changes release 1.1's final top in metal alone. The RTL and bench changes are patches in `eco/narrow_reads/`, which `make eco-patch` applies to a copy under `build/`, and `eco/narrow_reads/functional_eco.tcl` makes the change on `build/wragby_ssa/final.odb` from seven spare cells of one group beside the AHB-Lite slave. `eco/narrow_reads/README.rst` derives the change from the patched RTL's synthesis, and `doc/integration.rst` (section *Release 1.2*) lists the spares, the rerouted nets, the mask layers that differ (M2 to M5 and V1 to V4) and the timing of the changed paths. Release 1.1's sources are untouched, so `make` still rebuilds and signs off 1.1 as well.
+Release 1.2 changed release 1.1's final top in metal alone, from seven spare cells of one group beside the AHB-Lite slave. `eco/narrow_reads/` keeps the record of how it was made: the RTL and bench patches, the ECO script and its derivation. `doc/integration.rst` (section *Release 1.2*) lists the spares, the rerouted nets, the mask layers that differ (M2 to M5 and V1 to V4) and the timing of the changed paths. The make targets and the sign-off configuration of that ECO are in ef7d6de. On main the two patches are applied to `rtl/` and `tb/`, and the layout is built afresh from them.
 
 <img src="doc/images/wragby_ssa_narrow_reads.png" width="420" alt="The functional ECO's wires and the cells that they join, every other cell and wire left out">
 
@@ -54,12 +56,11 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from an empty home (1,065 s on a clean clone of 0ad34b7) |
-| `make ci` | the function checks of both levels and of release 1.2's patched design, the tile to its final layout, the top through its timing ECO and its fill, the functional ECO, the equivalence proofs, the early checks and the floorplan check |
-| `make signoff` | every level from a clean checkout to GDS, both ECOs included, then the sign-off command on `ssa_tile`, `wragby_ssa` and `wragby_ssa_narrow_reads`, and the project's own checks of both tops |
-| `make handoff` | release 1.2's hand-off views in `build/handoff/` (the changed top, 1.1's tile), the comparison of the top's LEF and masks with 1.1's, then `make handoff-check` |
-| `make eco-patch`, `make eco-layout`, `make eco-equiv`, ... | the functional ECO's steps (`functional_eco.mk`) |
+| `make ci` | the function checks of both levels, the tile to its final layout, the top through its timing ECO, the equivalence proofs, the early checks and the floorplan check |
+| `make signoff` | every level from a clean checkout to GDS, the timing ECOs included, then the sign-off command on `ssa_tile` and `wragby_ssa`, and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check` |
 | `make tile-place`, `make top-eco`, ... | one stage of one level, redone only when the content of an input changes |
-| `make checks`, `make checks-eco` | the project's own checks of release 1.1 and of the changed top |
+| `make checks` | the project's own checks (`scripts/README.rst`) |
 
 ## Hand-off views
 
@@ -75,7 +76,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 | `tb/`, `tests/cases/` | the testbenches and the cases that the model generates |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `handoff.mk` | the flow library, the setup, floorplan, clock and ECO scripts of each level, and the hand-off views |
-| `eco/`, `functional_eco.mk` | release 1.2's functional ECO: its patches, script and notes |
+| `eco/` | the record of release 1.2's functional ECO: its patches, script and notes |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, and their hooks |
@@ -85,8 +86,8 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 `signoff/pending` is empty. These items stand:
 
-- The stream inputs' hold buffers are still put in on estimates before routing, and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage. Both wait for a release that rebuilds the layout, since release 1.2 keeps 1.1's base layers.
-- After the functional ECO, the free spares of four kinds (INV, NAND2, AND2, OAI21) reach 60.4 to 62.5 um around group 09, over the 50 um of the spares as placed. A later fix there takes those gates from farther away.
+- The stream inputs' hold buffers are still put in on estimates before routing, and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage. Release 1.3's new layout moves both into the clock stage.
+- In release 1.2's top, after the functional ECO, the free spares of four kinds (INV, NAND2, AND2, OAI21) reach 60.4 to 62.5 um around group 09, over the 50 um of the spares as placed. The layout built on main places every spare afresh and free.
 - The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught).
 - The top's DRC deck draws 214 of 1,066 windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
