@@ -1,7 +1,6 @@
 # Checks beyond sign-off
 
-.PHONY: checks scan-sim reset-sim flat-timing layout-figures metal-width \
-	checks-eco scan-sim-eco reset-sim-eco flat-timing-eco layout-figures-eco metal-width-eco
+.PHONY: checks scan-sim reset-sim flat-timing layout-figures metal-width
 
 checks_dir := build/checks
 
@@ -10,7 +9,7 @@ checks_dir := build/checks
 check_threads := 4
 SIMULATE := tools/simulate.sh
 LAYOUT_SESSION := laypnr -threads $(check_threads) -no_splash -exit
-scan-sim reset-sim scan-sim-eco reset-sim-eco: export SIMULATION_THREADS = $(check_threads)
+scan-sim reset-sim: export SIMULATION_THREADS = $(check_threads)
 
 # netlists for the scan shift
 # Each level's newest netlist in build/, unless named on the command line.
@@ -69,53 +68,3 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL ($${failed# })"; exit 1; fi; \
 	echo "checks: PASS"
-
-# functional ECO of release 1.2
-# The changed top is checked with release 1.1's tiles, and its chains against release 1.1's final top. The
-# patched RTL comes from make eco-patch, which these targets leave to the flow.
-ECO_BUILD ?= build/wragby_ssa_narrow_reads
-ECO_SIGNOFF ?= build/signoff/wragby_ssa_narrow_reads
-ECO_DESIGN ?= eco/narrow_reads/wragby_ssa.json
-ECO_CHECKS_DIR ?= $(checks_dir)/eco
-eco_report = $(ECO_BUILD)/reports/functional_eco.txt
-
-$(ECO_CHECKS_DIR)/cells.v: scripts/cell_models.py
-	python3 scripts/cell_models.py $@
-
-scan-sim-eco: $(ECO_CHECKS_DIR)/cells.v
-	python3 scripts/scan_sim.py --design $(ECO_DESIGN) --netlist $(ECO_BUILD)/final.v --block ssa_tile=build/ssa_tile/final.v \
-		$(addprefix --macro-model ,$(macro_models)) --cells $< $(top_chains) --same-chains build/wragby_ssa/final.v \
-		--simulator "$(SIMULATE)" --out $(ECO_CHECKS_DIR)/scan
-
-# run the netlist even when the RTL fails
-reset-sim-eco: $(ECO_CHECKS_DIR)/cells.v
-	status=0; \
-	python3 scripts/reset_sim.py --design $(ECO_DESIGN) --bench scripts/reset_top_tb.sv \
-		--model model/cells/ICGx2_ASAP7_75t_L.sv $(addprefix --model ,$(macro_models)) --simulator "$(SIMULATE)" \
-		--out $(ECO_CHECKS_DIR)/reset/rtl || status=1; \
-	python3 scripts/reset_sim.py --design $(ECO_DESIGN) --bench scripts/reset_top_tb.sv --netlist $(ECO_BUILD)/final.v \
-		--block build/ssa_tile/final.v --cells $< $(addprefix --model ,$(macro_models)) --simulator "$(SIMULATE)" \
-		--out $(ECO_CHECKS_DIR)/reset/netlist || status=1; \
-	exit $$status
-
-flat-timing-eco:
-	python3 scripts/flat_timing.py --timer "$(LAYOUT_SESSION)" --data signoff --tile-signoff $(TILE_SIGNOFF) \
-		--top-signoff $(ECO_SIGNOFF) --used-spares $(eco_report) --out $(ECO_CHECKS_DIR)/flat_timing
-
-layout-figures-eco:
-	python3 scripts/layout_figures.py --layout "$(LAYOUT_SESSION)" --def wragby_ssa=$(ECO_BUILD)/final.def \
-		--synth wragby_ssa=$(ECO_BUILD)/synth.v --used-spares wragby_ssa=$(eco_report) --out $(ECO_CHECKS_DIR)/layout_figures
-
-metal-width-eco:
-	@mkdir -p $(ECO_CHECKS_DIR)/metal_width
-	$(PYTHON_EXE) scripts/metal_width.py $(ECO_BUILD)/final.gds --top wragby_ssa --threads $(check_threads) \
-		--report $(ECO_CHECKS_DIR)/metal_width/wragby_ssa.txt
-
-# every check of the ECO, each run even if another fails
-checks-eco:
-	@failed=""; \
-	for check in scan-sim-eco reset-sim-eco flat-timing-eco layout-figures-eco metal-width-eco; do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "checks-eco: FAIL ($${failed# })"; exit 1; fi; \
-	echo "checks-eco: PASS"
