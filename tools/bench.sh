@@ -9,13 +9,16 @@ mkdir -p "$out"
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
+# the period of the design file's first clock, as sign-off gives it
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
 passed=0
 failed=0
 for args in "${runs[@]}"; do
     name=$(echo "$args" | tr -d '+' | tr ' ' ',')
     log="$out/$name.log"
     # shellcheck disable=SC2086
-    poppy sim -f "$filelist" --top "$top" --seed 1 $args > "$log" 2>&1
+    poppy sim -f "$filelist" --top "$top" --seed 1 $args +period_ns=$period > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && [ "$(grep -c 'BENCH PASS' "$log")" -gt 0 ] && ! grep -q 'BENCH FAIL' "$log"; then
         echo "bench: $name passed"
