@@ -1,7 +1,7 @@
 # ssa_tile, functional mode
 
 # compute clock
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period 666 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -26,16 +26,20 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # distribution interface
-# Every input comes from a register of the top's distribution stage, and every output goes to one, a short
-# wire beyond the tile edge. That side is one clock-to-output and one gate or buffer (168 ps at SS in the top
-# placement of run 005), so 35% of the period (250 ps) is given to it and the tile keeps the rest for its
-# fan-out trees.
+# Every input comes from a register of the top's distribution stage, and every output goes to a register of the
+# gather, over the band's wires. Each group's budget is the latest delay outside the pin that the top's own
+# paths showed at 666 ps at SS, with 30 ps added for a new top layout, rounded up to 10 ps (specification,
+# section "Port budgets"). The scan ports take the strobes' budget.
 source /opt/signoff/sdc.tcl
 set distribution [at_mean_arrival clk]
-set tile_inputs [get_ports {rst_n window_valid window_swap window_data0* window_data1* accum_pixel* accum_clear
-                            weight_valid weight_pe* weight_block* drain_valid drain_pixel* scan_en test_mode scan_in*}]
-set tile_outputs [get_ports {drain_result* drain_result_valid scan_out*}]
-set_input_delay {*}$distribution -max 250 $tile_inputs
-set_input_delay {*}$distribution -min 0 $tile_inputs
-set_output_delay {*}$distribution -max 250 $tile_outputs
-set_output_delay {*}$distribution -min 0 $tile_outputs
+set strobe_inputs [get_ports {rst_n window_valid window_swap accum_clear accum_pixel* weight_valid weight_block*
+                              drain_valid drain_pixel* scan_en test_mode scan_in*}]
+set_input_delay {*}$distribution -max 240 $strobe_inputs
+set_input_delay {*}$distribution -min 0 $strobe_inputs
+set_input_delay {*}$distribution -max 300 [get_ports weight_pe*]
+set_input_delay {*}$distribution -min 0 [get_ports weight_pe*]
+set_input_delay {*}$distribution -max 360 [get_ports {window_data0* window_data1*}]
+set_input_delay {*}$distribution -min 0 [get_ports {window_data0* window_data1*}]
+set gather_outputs [get_ports {drain_result* drain_result_valid scan_out*}]
+set_output_delay {*}$distribution -max 300 $gather_outputs
+set_output_delay {*}$distribution -min 0 $gather_outputs

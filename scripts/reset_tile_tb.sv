@@ -30,8 +30,8 @@ module ssa_tile_reset_tb;
 
   ssa_tile dut (.*);
 
-  // run clk at 714 ps
-  always #0.357 clk = ~clk;
+  // run clk at 666 ps
+  always #0.333 clk = ~clk;
 
   // check the drain strobe at every edge
   always @(posedge clk) if (watching && $isunknown(drain_result_valid)) begin

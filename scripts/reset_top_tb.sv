@@ -39,8 +39,8 @@ module wragby_ssa_reset_tb;
 
   wragby_ssa dut (.*);
 
-  // run clk at 714 ps and hclk at 1250 ps
-  always #0.357 clk = ~clk;
+  // run clk at 666 ps and hclk at 1250 ps
+  always #0.333 clk = ~clk;
   always #0.625 hclk = ~hclk;
 
   // report an unknown control output

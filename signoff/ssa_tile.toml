@@ -15,14 +15,25 @@ name = "shift"
 sdc = ["constraints/ssa_tile.shift.sdc"]
 
 # distribution interface, functional
-# Budgets from the top's distribution registers, stated in constraints/ssa_tile.func.sdc.
+# Budgets from the top's distribution and gather paths, derived in the specification (section "Port
+# budgets") and set in constraints/ssa_tile.func.sdc.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.250]
-output_ns = [0.0, 0.250]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
+
+[[timing.port]]
+name = "weight_pe*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "window_data*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
 
 # tester interface, shift
 [[timing.port]]
@@ -65,3 +76,10 @@ build = "make trial-signoff-ssa_tile THREADS=4 && python3 tests/faults/drop_net.
 command = "make trial-signoff-ssa_tile THREADS=4 && make handoff THREADS=4 HANDOFF_LEVELS=ssa_tile HANDOFF_SIGNOFF=build/trial_signoff HANDOFF_DIR=build/trial_handoff"
 says = "FF: 1 loaded nets without parasitics in ssa_tile_ff.spef"
 needs = ["build/ssa_tile/final.odb", "build/ssa_tile/final.v", "build/ssa_tile/final.gds"]
+
+# release 1.3 clock
+# The 1.5 GHz speed grade is timed at 666 ps; the limits allow up to 714 ps, which the 1.4 GHz part of release
+# 1.2 used.
+[[goal]]
+figure = "period_ns"
+max = 0.666

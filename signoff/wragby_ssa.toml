@@ -20,8 +20,8 @@ sdc = ["constraints/wragby_ssa.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.071]
-output_ns = [0.0, 0.071]
+input_ns = [0.0, 0.067]
+output_ns = [0.0, 0.067]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
@@ -423,3 +423,10 @@ build = "$PYTHON_EXE tests/faults/narrow_metal.py"
 command = "make metal-width"
 says = "metal-width: FAIL: M4.W.5 2, M5.W.5 2"
 needs = ["build/ssa_tile/final.gds", "build/wragby_ssa/final.gds"]
+
+# release 1.3 clock
+# The 1.5 GHz speed grade is timed at 666 ps; the limits allow up to 714 ps, which the 1.4 GHz part of release
+# 1.2 used.
+[[goal]]
+figure = "period_ns"
+max = 0.666
