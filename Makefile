@@ -49,7 +49,7 @@ tile-synth: $(tile_dir)/synth.v
 
 # tile floorplan
 $(tile_dir)/floorplan.hash: $(tile_dir)/synth.v flow/ssa_tile/setup.tcl flow/ssa_tile/floorplan.tcl $(floorplan_lib) \
-		flow/lib/core_size.tcl flow/lib/edge_pins.tcl flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
+		flow/lib/edge_pins.tcl flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
 		tools/hooks/tracks.tcl tools/hooks/floorplan_rows.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 

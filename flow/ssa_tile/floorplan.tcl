@@ -9,15 +9,15 @@ source flow/lib/libraries.tcl
 read_verilog $netlist
 link_design $design
 source flow/lib/constraints.tcl
-
-# size the core
-source flow/lib/core_size.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # make the die and rows
-set site_width 0.054
-set row_height 0.27
-set rows [expr {round($core_height / $row_height)}]
-set sites [expr {round($core_width / $site_width)}]
+# The outline is frozen at 87.696 x 66.420 um, so the core inside the 1.08 um margin is a fixed count of
+# sites and rows, and the start utilization is measured in it.
+set sites 1584
+set rows 238
 source tools/hooks/floorplan_rows.tcl
 source $platform/openRoad/make_tracks.tcl
 source tools/hooks/tracks.tcl

@@ -15,10 +15,10 @@ set clock_layers M4-M5
 set pin_layers {M3 M5}
 
 # floorplan
-# The top stands four tiles in a row beside a band about 118 um tall and must be 1.6 times as wide as it is
-# tall. Tiles about 4/3 as wide as they are tall fill such a die without spare columns at its ends.
+# The outline was sized at RTL freeze for 68% at the start of placement, and about 4/3 as wide as it is tall, so
+# that four tiles in a row fill a die 1.6 times as wide as it is tall. The floorplan check holds the start
+# utilization in the frozen core to one point of 68%.
 set core_utilization 0.68
-set core_aspect 0.75
 set core_space 1.08
 set tap_distance 25
 

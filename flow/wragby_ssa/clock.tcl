@@ -126,11 +126,56 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# set the stream registers' clock arrival
+# The stream input registers sit one or two buffer levels below their clock gates, and the port budgets count
+# from the mean arrival over the top's flip-flops, so with the kit's LVT buffers those registers were clocked
+# up to 9 ps after the mean at FF and their inputs needed hold buffers. Every buffer between such a gate and
+# its registers takes the SLVT cell of the same size here, once the tree stands, so that the arrival is set
+# before any hold repair. Footprint and pins are the same, so the placement does not change.
+set stream_inputs [get_ports $late_hold_ports]
+set stream_buffers [dict create]
+set stream_registers [dict create]
+foreach port $stream_inputs {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set register [get_property $pin instance]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        dict set stream_registers [get_full_name $register] 1
+        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
+        set chain {}
+        while {1} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} break
+            set cell [get_property $driver instance]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                if {![string match ICG* [get_property $cell ref_name]]} { set chain {} }
+                break
+            }
+            lappend chain [get_full_name $cell]
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+        }
+        foreach name $chain { dict set stream_buffers $name 1 }
+    }
+}
+foreach name [dict keys $stream_buffers] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
+    if {$faster eq "NULL" || $faster eq $master} continue
+    if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+        error "[$faster getName] and [$master getName] differ in size"
+    }
+    $inst swapMaster $faster
+}
+puts "clock: [dict size $stream_buffers] clock buffers below the gates of [dict size $stream_registers] stream registers take SLVT"
+
 # repair setup at SS, then hold at FF
-# Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views.
+# Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views, the stream inputs
+# apart (late_hold_ports in setup.tcl).
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $hold_margin
+reset_path -hold -from $stream_inputs
 detailed_placement
 check_placement
 

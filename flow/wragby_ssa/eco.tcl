@@ -19,105 +19,18 @@ set eco_hold_margin 15
 # extract the routed layout
 source tools/hooks/extract.tcl
 
-# bring the stream registers' gated clock forward
-# The activation input registers sit two buffer levels below their clock gate, so their clock arrives about
-# 9 ps after the top's mean at FF, and the stream inputs, whose budgets count from that mean with a minimum
-# input delay of 0, kept only 9.6 ps of hold in sign-off (run 016). Where a gate's registers keep less than
-# the hold margin and stream_guard (ps) from a stream input at FF, the buffers between the gate and its
-# registers take the SLVT cell of the same size. The footprint and pins are the same, so no wire moves. On
-# run 016's routed layout both stream gates qualified (12.1 and 17.5 ps), 31 buffers were swapped, and a
-# sign-off timing run of the result read hold +13.9 ps at FF and setup +15.7 ps at SS.
-set stream_guard 5.0
-set gate_hold [dict create]
-set gate_buffers [dict create]
-foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
+# report the stream inputs before repair
+# Their registers' clock arrival is set in the clock stage, and their hold is first repaired here, on
+# extracted wires (late_hold_ports in setup.tcl).
+set stream_hold 1e9
+set stream_setup 1e9
+foreach port [get_ports $late_hold_ports] {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        set register [get_property $pin instance]
-        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
-        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
-        set chain {}
-        set gate ""
-        while {1} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {$driver eq ""} break
-            set cell [get_property $driver instance]
-            if {![string match BUF* [get_property $cell ref_name]]} {
-                if {[string match ICG* [get_property $cell ref_name]]} { set gate [get_full_name $cell] }
-                break
-            }
-            lappend chain [get_full_name $cell]
-            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-        }
-        if {$gate eq "" || ![llength $chain]} continue
-        set slack [expr {[get_property $pin slack_min] * 1.0}]
-        if {![dict exists $gate_hold $gate] || $slack < [dict get $gate_hold $gate]} { dict set gate_hold $gate $slack }
-        foreach name $chain { dict set gate_buffers $gate $name 1 }
+        set stream_hold [expr {min($stream_hold, [get_property $pin slack_min])}]
+        set stream_setup [expr {min($stream_setup, [get_property $pin slack_max])}]
     }
 }
-set swapped 0
-dict for {gate slack} $gate_hold {
-    if {$slack >= $eco_hold_margin + $stream_guard} continue
-    foreach name [dict keys [dict get $gate_buffers $gate]] {
-        set inst [$block findInst $name]
-        set master [$inst getMaster]
-        set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
-        if {$faster eq "NULL" || $faster eq $master} continue
-        if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
-            error "[$faster getName] and [$master getName] differ in size"
-        }
-        $inst swapMaster $faster
-        incr swapped
-    }
-    puts [format "eco: %s leaves %.1f ps of stream hold at FF, its buffers take SLVT" $gate $slack]
-}
-puts "eco: $swapped clock buffers below stream register gates take SLVT"
-
-# take back hold buffers that the stream inputs no longer need
-# Hold buffers put on a stream input at an earlier stage can outlast the clock arrival that called for them:
-# weight_data[24] kept five, with 58 ps of hold slack at FF, and missed setup at SS, which the repair below
-# does not mend, since it adds buffers and never takes them off. Where an input's register misses the setup
-# margin and its hold slack at FF leaves room, buffers are taken off from the port side, one for each
-# hold_trim_step (ps) of hold slack over the margin, and the changed nets are routed again.
-set hold_trim_step 20.0
-set trimmed {}
-set trimmed_nets {}
-foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
-    set chain {}
-    set nets {}
-    set pin ""
-    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-    while {$net ne "NULL"} {
-        lappend nets $net
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] != 1} break
-        set load [lindex $loads 0]
-        set inst [$load getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} { set pin $load; break }
-        if {[string match hold* [$inst getName]]} { lappend chain $inst }
-        set net [[$inst findITerm Y] getNet]
-    }
-    if {$pin eq "" || ![llength $chain]} continue
-    set endpoint [get_pins [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]
-    set setup [expr {[get_property $endpoint slack_max] * 1.0}]
-    set hold [expr {[get_property $endpoint slack_min] * 1.0}]
-    if {$setup >= $eco_setup_margin} continue
-    set count [expr {min([llength $chain], int(($hold - $eco_hold_margin) / $hold_trim_step))}]
-    if {$count <= 0} continue
-    puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d of %d hold buffers taken off" [get_full_name $port] $setup $hold $count [llength $chain]]
-    lappend trimmed {*}[lmap inst [lrange $chain 0 [expr {$count - 1}]] { $inst getName }]
-    lappend trimmed_nets {*}[lmap net $nets { $net getName }]
-}
-puts "eco: [llength $trimmed] hold buffers taken off stream inputs"
-if {[llength $trimmed]} {
-    global_route -start_incremental
-    remove_buffers {*}$trimmed
-    foreach name $trimmed_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    detailed_route -verbose 0
-}
+puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f ps" $stream_setup $stream_hold]
 
 # repair the last misses on extracted wires
 source tools/hooks/routed_repair.tcl

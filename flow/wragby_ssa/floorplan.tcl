@@ -33,23 +33,16 @@ lassign [size_of [lindex $tiles 0]] tile_width tile_height
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 lassign [size_of [lindex $staging 0]] staging_width staging_height
 
-# size the die from the macros
-# The tile rows fix the width, the tallest SRAM fixes the band, and the band then grows until the die is
-# die_aspect times as wide as it is tall.
-set row_width [expr {4 * $tile_width + 3 * $tile_channel}]
-set band_height [expr {max($bank_height, 2 * $staging_height + $sram_channel) + 2 * $band_margin}]
-set die_width [expr {$row_width + 2 * $edge_margin}]
-set die_height [expr {2 * $tile_height + $band_height + 2 * $edge_margin}]
-if {$die_width < $die_aspect * $die_height} {
-    set die_width [expr {$die_aspect * $die_height}]
-} else {
-    set die_height [expr {$die_width / $die_aspect}]
-    set band_height [expr {$die_height - 2 * $tile_height - 2 * $edge_margin}]
+# make the die
+# The outline is frozen at 408.132 x 255.420 um, and the band takes the height that the two tile rows leave.
+# Both outlines are figures, so a tile of another size stops the floorplan.
+set die_width 408.132
+set die_height 255.420
+if {abs($tile_width - 87.696) > 0.001 || abs($tile_height - 66.420) > 0.001} {
+    error [format "floorplan: the tile is %.3f x %.3f um, not the frozen 87.696 x 66.420 um" $tile_width $tile_height]
 }
-set row_height 0.27
-set site_width 0.054
-set die_width [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+set row_width [expr {4 * $tile_width + 3 * $tile_channel}]
+set band_height [expr {$die_height - 2 * $tile_height - 2 * $edge_margin}]
 puts [format "floorplan: tiles %.2f x %.2f um, band %.2f um, die %.2f x %.2f um (%.3f:1)" \
     $tile_width $tile_height $band_height $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \

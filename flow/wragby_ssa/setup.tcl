@@ -18,10 +18,9 @@ set clock_layers M4-M7
 set pin_layers {M7}
 
 # floorplan
-set die_aspect 1.6
+# The die (408.132 x 255.420 um, 1.598:1) is frozen in the floorplan script.
 set edge_margin 2.16
 set tile_channel 10.8
-set band_margin 8.1
 set sram_channel 8.1
 set staging_channel 16.2
 set macro_halo 2.0
@@ -89,3 +88,9 @@ set macro_keepout $macro_halo
 set setup_margin 15
 set hold_margin 20
 set route_adjustment 0.25
+
+# stream inputs
+# Their registers' clock arrival is set in the clock stage, and their hold is repaired only in the timing ECO,
+# on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
+# and buffers put in on them had to be taken back.
+set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
