@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists late_hold_ports]} { set_false_path -hold -from [get_ports $late_hold_ports] }
 repair_timing -hold -hold_margin $hold_margin
-if {[info exists late_hold_ports]} { reset_path -hold -from [get_ports $late_hold_ports] }
+if {[info exists late_hold_ports]} { unset_path_exceptions -hold -from [get_ports $late_hold_ports] }
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt

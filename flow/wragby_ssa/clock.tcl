@@ -175,7 +175,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $hold_margin
-reset_path -hold -from $stream_inputs
+unset_path_exceptions -hold -from $stream_inputs
 detailed_placement
 check_placement
 
