@@ -152,17 +152,17 @@ The change was made in metal on release 1.1's final top (``eco/narrow_reads/READ
 
 Seven spare cells of group 09, beside the AHB-Lite slave's logic, were used:
 
-=====================  ==================  ==========  ================================================
-Spare                  Cell                Distance    Function
-=====================  ==================  ==========  ================================================
-``spare_09_inv_0``     INVx1_ASAP7_75t_L   5.1 um      size bit 1 inverted
-``spare_09_oai21_0``   OAI21x1_ASAP7_75t_L 5.6 um      size bit 1 forced high for a narrow read
-``spare_09_nand2_0``   NAND2x1_ASAP7_75t_L 4.9 um      narrow read
-``spare_09_and2_0``    AND2x2_ASAP7_75t_L  3.8 um      size bit 0 forced low for a narrow read
-``spare_09_nor2_1``    NOR2x1_ASAP7_75t_L  2.3 um      read data bit 8 cleared for ``ID``
-``spare_09_inv_1``     INVx1_ASAP7_75t_L   3.8 um      ``ID`` select inverted
-``spare_09_nand2_1``   NAND2x1_ASAP7_75t_L 4.0 um      read data bit 9 set for ``ID``
-=====================  ==================  ==========  ================================================
+=====================  =====================  ==========  ================================================
+Spare                  Cell                   Distance    Function
+=====================  =====================  ==========  ================================================
+``spare_09_inv_0``     INVx1_ASAP7_75t_L      5.1 um      size bit 1 inverted
+``spare_09_oai21_0``   OAI21x1_ASAP7_75t_L    5.6 um      size bit 1 forced high for a narrow read
+``spare_09_nand2_0``   NAND2x1_ASAP7_75t_L    4.9 um      narrow read
+``spare_09_and2_0``    AND2x2_ASAP7_75t_L     3.8 um      size bit 0 forced low for a narrow read
+``spare_09_nor2_1``    NOR2x1_ASAP7_75t_L     2.3 um      read data bit 8 cleared for ``ID``
+``spare_09_inv_1``     INVx1_ASAP7_75t_L      3.8 um      ``ID`` select inverted
+``spare_09_nand2_1``   NAND2x1_ASAP7_75t_L    4.0 um      read data bit 9 set for ``ID``
+=====================  =====================  ==========  ================================================
 
 Seventeen nets changed their pins and were routed again, on M2 to M4 with their pins on M1. The router moved five neighbours to make room (``_08720_``, ``_08758_``, ``_12241_``, ``net66210`` and ``net76673``), one of them on M5, so sign-off counts 22 rerouted nets. ``build/wragby_ssa_narrow_reads/reports/functional_eco.txt`` lists the seventeen.
 

@@ -152,17 +152,17 @@ Each output tile of a layer with ``drain`` set gives 16 x ``COLUMNS`` beats, pix
 Order and conflicts
 ~~~~~~~~~~~~~~~~~~~
 
-=========================================  ==========================================================================
-Requests that meet                         Outcome
-=========================================  ==========================================================================
-last activation word and next pass start   the pass starts in the cycle after the word is written, if the previous pass has ended
-drain and result readout on output staging the drain write wins, readout waits, no beat is lost
-drain pass and full staging                the pass does not start until staging has room for its eight rows
-command during a running layer             queued if fewer than two layers are queued, else ERROR
-command during compute reset               ERROR, nothing queued
-weight beats for the next layer            accepted into the other set while the current layer runs
-activation beats before any layer          not accepted, ``activation_ready`` stays low
-=========================================  ==========================================================================
+============================================  ==========================================================================
+Requests that meet                            Outcome
+============================================  ==========================================================================
+last activation word and next pass start      the pass starts in the cycle after the word is written, if the previous pass has ended
+drain and result readout on output staging    the drain write wins, readout waits, no beat is lost
+drain pass and full staging                   the pass does not start until staging has room for its eight rows
+command during a running layer                queued if fewer than two layers are queued, else ERROR
+command during compute reset                  ERROR, nothing queued
+weight beats for the next layer               accepted into the other set while the current layer runs
+activation beats before any layer             not accepted, ``activation_ready`` stays low
+============================================  ==========================================================================
 
 Latency
 ~~~~~~~

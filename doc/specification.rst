@@ -1,7 +1,7 @@
 Wragby-SSA specification
 ========================
 
-Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro that runs ``clk`` at 1.4 GHz (714 ps) at the slow corner (SS, 0.63 V, 100 C). Its ports and registers are in :doc:`interface`.
+Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro that runs ``clk`` at 1.5 GHz (666 ps) at the slow corner (SS, 0.63 V, 100 C). Release 1.2, the 1.4 GHz part, has the same function and ports and was timed at 714 ps. Its ports and registers are in :doc:`interface`.
 
 The engine is built from eight identical compute tiles (``ssa_tile``, instances ``u_tile_0`` to ``u_tile_7``) under the top level ``wragby_ssa``. The top holds fourteen SRAM macros, the stream ports, the sequencer and the AHB-Lite slave. ``COLUMNS`` is the number of PE columns per tile, and it is 4. The tile's RTL also elaborates at 2 or 3, but the top is written for 4 only, so a block built at 2 or 3 is a later derivative. Any other value stops elaboration.
 
@@ -90,7 +90,7 @@ Two latencies are fixed.
 - Window read to product register: one cycle. The window half written in cycle t is read in cycle t + 1, and the product register holds the product at the end of cycle t + 1. Each PE carries an assertion that its product register holds the products of the window bytes read in the cycle before.
 - Window write to accumulator: seven cycles. The entry written in cycle t + 6 is readable by the drain port in cycle t + 7. The requirement allows eight.
 
-The read-modify-write of the accumulator takes two cycles, because an 8:1 read, a 48-bit add and a saturating clamp do not fit 714 ps in LVT at SS. An entry is touched only every eight cycles, so no bypass is needed.
+The read-modify-write of the accumulator takes two cycles, because an 8:1 read, a 48-bit add and a saturating clamp did not fit 714 ps in LVT at SS, the period of the first releases. An entry is touched only every eight cycles, so no bypass is needed.
 
 The column sum is below 8 x 2^36 = 2^39 in magnitude, so it is 40 bits with its sign.
 
@@ -99,25 +99,25 @@ The drain port reads the entry in cycle d, converts it in cycles d + 1 and d + 2
 Units
 -----
 
-=======  ====================  ============================================================================
-Level    Unit                  Contents
-=======  ====================  ============================================================================
-tile     ``window_rf`` (x2)    16 x 8-bit flip-flops, half pointer, 16 read multiplexers of 16:1
-tile     ``pe`` (x 2C)         shadow and active block, four FP8 multipliers, aligners, compressor
-tile     ``accum_rf``          8 pixels x C columns x (48-bit sum and NaN flag), C read-modify-write ports, one drain port
-tile     ``fp32_convert`` (xC) leading-one detection, normalization, rounding, NaN
-tile     ``tile_control``      row skew of the strobes, pixel and clear delay lines
-top      ``stream_in`` (x2)    registered valid/ready skid buffers at the north edge
-top      ``stream_out``        registered skid buffer of the result stream
-top      ``activation_feeder`` fills one buffer and reads the other, row 1 skew register
-top      ``weight_banks``      writes the loading set, reads four words a cycle from the active set
-top      ``distribution``      equal-latency register stages to and from the eight tiles
-top      ``drain_gather``      gathers 32 x C bits from each tile into one staging row
-top      ``output_staging``    four staging macros, readout as 128-bit beats
-top      ``sequencer``         layer queue, pass start, pass counters, strobes, drain timing
-top      ``ahb_regs``          AHB-Lite slave and registers
-top      ``cdc_bridge``        command and status crossings between ``hclk`` and ``clk``
-=======  ====================  ============================================================================
+=======  ======================  ============================================================================
+Level    Unit                    Contents
+=======  ======================  ============================================================================
+tile     ``window_rf`` (x2)      16 x 8-bit flip-flops, half pointer, 16 read multiplexers of 16:1
+tile     ``pe`` (x 2C)           shadow and active block, four FP8 multipliers, aligners, compressor
+tile     ``accum_rf``            8 pixels x C columns x (48-bit sum and NaN flag), C read-modify-write ports, one drain port
+tile     ``fp32_convert`` (xC)   leading-one detection, normalization, rounding, NaN
+tile     ``tile_control``        row skew of the strobes, pixel and clear delay lines
+top      ``stream_in`` (x2)      registered valid/ready skid buffers at the north edge
+top      ``stream_out``          registered skid buffer of the result stream
+top      ``activation_feeder``   fills one buffer and reads the other, row 1 skew register
+top      ``weight_banks``        writes the loading set, reads four words a cycle from the active set
+top      ``distribution``        equal-latency register stages to and from the eight tiles
+top      ``drain_gather``        gathers 32 x C bits from each tile into one staging row
+top      ``output_staging``      four staging macros, readout as 128-bit beats
+top      ``sequencer``           layer queue, pass start, pass counters, strobes, drain timing
+top      ``ahb_regs``            AHB-Lite slave and registers
+top      ``cdc_bridge``          command and status crossings between ``hclk`` and ``clk``
+=======  ======================  ============================================================================
 
 C stands for ``COLUMNS``. SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_256x128``, ``sram_64x256``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Both register files are built from standard-cell flip-flops and multiplexers inside the tile, beside the PEs that they feed.
 
@@ -141,7 +141,7 @@ Clocks, resets and crossings
 
 ``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe, so they enter reset one edge after the rest of the domain and leave it three edges later. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served.
 
-``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle. Every register with a reset takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.86 ns) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
+``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle. Every register with a reset takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.664 ns) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
 
 A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
 
@@ -156,7 +156,9 @@ The die is a rectangle at 1.6:1, wider than tall, so that the north edge carries
 
 Tile pins are all on one edge. Tiles of the south row are placed R0 with that edge to the north, and tiles of the north row MX with it to the south, so every tile's pins face the band. The stream pins lie on the north edge above the middle of the band. The AHB-Lite pins, the clock, the resets and the scan ports lie on the south edge. The clock enters at the middle of the south edge and rises through the channel between the middle tiles of the south row to the band.
 
-The sizes follow from the synthesized tile and the macros. The tile's core holds its cells, the growth of every flip-flop into its scan twin and the taps at 68% utilization, with a height of 0.75 of its width so that two tile rows and the band fill a die of 1.6:1. That gives a tile of 87.7 x 66.4 um. The band must hold two staging macros stacked (2 x 46.8 um and an 8.1 um channel) with 8.1 um margins, 117.9 um, which sets the die's height at 255.4 um with the two tile rows and the edge margins, and the width follows from the aspect ratio at 408.1 um. The four tiles of a row and three channels of 10.8 um then take 383.2 um of that width.
+The outline was fixed at RTL freeze, and the floorplan scripts hold it as figures, so that a new synthesis cannot move it: the tile is 87.696 x 66.420 um, a core of 1,584 sites by 238 rows inside a 1.08 um margin, and the die is 408.132 x 255.420 um. The tile was sized then so that its core held its cells, the growth of every flip-flop into its scan twin and the taps at 68% utilization, with a height of 0.75 of its width so that two tile rows and the band fill a die of 1.6:1. The band must hold two staging macros stacked (2 x 46.8 um and an 8.1 um channel) with 8.1 um margins, 117.9 um, which set the die's height at 255.4 um with the two tile rows and the edge margins, and the width followed from the aspect ratio at 408.1 um. The four tiles of a row and three channels of 10.8 um take 383.2 um of that width.
+
+Each synthesis is measured in the fixed core: the floorplan check holds the tile's start utilization within one point of 68%. Synthesis at 666 ps gives 68.18%.
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
@@ -200,3 +202,33 @@ SRAM power                   the Liberty's internal power plus 3 mW a macro, tak
 SLVT share                   at most 25% of cells
 tile utilization             68% at the start of placement
 ===========================  ============================================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+``clk`` has a period of 666 ps in the functional mode, with 25 ps of setup and 10 ps of hold uncertainty, and ``hclk`` 1,250 ps with 35 ps and 10 ps. The stream and AHB-Lite budgets are absolute and do not follow the period: 375 ps at the stream inputs, 333 ps at the stream outputs and 690 ps on AHB-Lite. The bounds below follow the period and are derived again for each period.
+
+=================================  ================  ===================================================================
+Bound                              Figure            Derivation
+=================================  ================  ===================================================================
+``rst_n`` to its synchronizers     666 ps            one ``clk`` period, in the functional and shift modes
+command and status crossings       666 ps            one ``clk`` period in both directions and in both modes, with no hold check
+scan ports on ``clk``              67 ps             10% of the period for the tester's side
+scan ports on ``hclk``             125 ps            10% of the ``hclk`` period
+shortest ``rst_n``                 4 ``clk`` cycles  2.664 ns holds two ``hclk`` edges 1.25 ns apart
+=================================  ================  ===================================================================
+
+The tile's budgets are the delays outside its pins that the top's own paths give. They were measured on release 1.2's final layouts under the 666 ps constraints at SS, with the top's wires extracted and the tiles timed by their views (``scripts/endpoint_classes.tcl``). An input's figure is its latest arrival at the tile pin after the mean clock arrival over the top's flip-flops, to which the top balances the tiles' flip-flops, and an output's is how long before the next mean arrival its data must reach the pin. Each budget adds 30 ps for a new top layout and is rounded up to 10 ps.
+
+=================================================  =============  ======
+Tile pins                                          Measured (ps)  Budget
+=================================================  =============  ======
+strobes, pixel indexes, weight blocks, scan        209.4          240
+``weight_pe``                                      262.2          300
+``window_data0``, ``window_data1``                 321.0          360
+``drain_result``, ``drain_result_valid``, scan     261.6          300
+=================================================  =============  ======
+
+The strobes and indexes are ``rst_n``, ``window_valid``, ``window_swap``, ``accum_clear``, ``accum_pixel``, ``weight_valid``, ``weight_block``, ``drain_valid`` and ``drain_pixel``, and scan means ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, which carry no functional data and take the budget of their group. The latest strobe was ``window_swap`` at 209.4 ps, and ``weight_block`` came next at 202.4 ps.
+
+``make flat-timing`` times both levels together and so checks these budgets on each new layout. The hand-off SDC is written from the mode SDCs and carries the same figures.
