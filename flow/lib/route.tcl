@@ -5,6 +5,7 @@ set stage route
 set previous groute
 set flow_corners {SS FF}
 set ::clock_tree_built 1
+set open_parasitics placement
 source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 

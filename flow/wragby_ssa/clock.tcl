@@ -121,7 +121,11 @@ foreach entry $sram_pins {
 global_connect
 
 # time the ports against the tree
+# The port budgets count from the mean arrival at the registers once the tree exists, so the constraints
+# are read again, on the tree's estimated wires.
 set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5

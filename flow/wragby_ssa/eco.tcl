@@ -5,6 +5,7 @@ set stage eco
 set previous route
 set flow_corners {SS FF}
 set ::clock_tree_built 1
+set open_parasitics extract
 source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
@@ -15,9 +16,6 @@ set_propagated_clock [all_clocks]
 set eco_rounds 8
 set eco_setup_margin 20
 set eco_hold_margin 15
-
-# extract the routed layout
-source tools/hooks/extract.tcl
 
 # report the stream inputs before repair
 # Their registers' clock arrival is set in the clock stage, and their hold is first repaired here, on
