@@ -14,11 +14,12 @@ source flow/lib/libraries.tcl
 read_verilog $::env(CHECK_NETLIST)
 link_design $level
 
-# read the constraints on the built tree and the parasitics
+# read the parasitics, then the constraints on the built tree
+# The SDC picks the register nearest the mean clock arrival as it is read, as sign-off does after extraction.
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
 
 # name the class of a path
 # Classes follow the pipeline of each level. A path is put in the first class that matches its ends.
