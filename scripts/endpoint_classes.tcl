@@ -31,6 +31,7 @@ proc path_class {level start end start_clock end_clock} {
         if {[string match *product_* $end] || [string match u_window_row* $start]} { return "window read, offset select and multiply" }
         if {[string match *u_fp32* $start] || [string match *u_fp32* $end] || [string match *drain* $end]} { return "drain and FP32 conversion" }
         if {[string match u_accum* $end] || [string match *u_column_add* $end]} { return "column sum into the accumulator file" }
+        if {[string match *partial_* $end]} { return "align and compress" }
         return "other tile logic"
     }
     if {$start_clock ne $end_clock} { return "crossings" }
@@ -39,6 +40,8 @@ proc path_class {level start end start_clock end_clock} {
     if {[string match u_tile_*/* $end] || [string match u_dist.* $end]} { return "distribution" }
     if {[string match u_tile_*/* $start] || [string match u_gather.* $end] || [string match u_staging.* $end]} { return "gather" }
     if {$start_port || $end_port} { return "other ports" }
+    if {[string match u_feeder.*u_sram* $end]} { return "activation buffer writes" }
+    if {[string match u_weights.*u_sram* $end]} { return "weight bank writes" }
     return "other top logic"
 }
 
@@ -49,6 +52,7 @@ set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1
 set count [dict create]
 set worst [dict create]
 set example [dict create]
+set listed {}
 foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
@@ -57,6 +61,7 @@ foreach path $paths {
     set end_clock [get_full_name [get_property $path endpoint_clock]]
     set class [path_class $level $start $end $start_clock $end_clock]
     dict incr count $class
+    lappend listed [list $slack $class "$start -> $end"]
     if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
         dict set worst $class $slack
         dict set example $class "$start -> $end"
@@ -70,6 +75,11 @@ foreach class [lsort [dict keys $count]] {
     set line [format "%-42s %6d %8.1f ps  %s" $class [dict get $count $class] [dict get $worst $class] [dict get $example $class]]
     puts $out $line
     puts "endpoint-classes: $line"
+}
+puts $out "worst endpoints:"
+foreach item [lrange [lsort -real -index 0 $listed] 0 39] {
+    lassign $item slack class ends
+    puts $out [format "  %8.1f ps  %-40s %s" $slack $class $ends]
 }
 
 # measure the tile pins' outside delays

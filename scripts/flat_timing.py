@@ -25,6 +25,10 @@ args = parser.parse_args()
 MAX_LATENCY_PS = 650.0
 MAX_BLOCK_SKEW_PS = 120.0
 MAX_TILE_SKEW_PS = 60.0
+# The L2 slice and the router balance their clocks to the mean arrival at the top's own flip-flops, which
+# release 1.2 had at 338.6 ps at SS and 205.7 ps at FF (run 017). A new layout keeps it within 10 ps.
+RELEASE_12_MEAN_PS = {"SS": 338.6, "FF": 205.7}
+MAX_MEAN_SHIFT_PS = 10.0
 CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 STAGES = ["final", "eco", "route", "groute", "clock", "place"]
@@ -142,6 +146,7 @@ for corner in CORNERS:
 
 # time each corner and mode
 figures = {}
+means = {}
 for corner in CORNERS:
     for mode in MODES:
         report = os.path.join(args.out, f"{mode}_{corner}.txt")
@@ -166,6 +171,7 @@ for corner in CORNERS:
                 if name not in chosen:
                     fail(f"{reference_report} has no {name}")
             reference = chosen["reference_clk"].strip()
+            means[(mode, corner)] = float(chosen["reference_mean_ps"])
             print(f"flat-timing: {mode} at {corner}, clk budgets count from {reference} "
                   f"({float(chosen['reference_arrival_ps']):.1f} ps; mean of the top's "
                   f"{int(chosen['reference_flops'])} flip-flops {float(chosen['reference_mean_ps']):.1f} ps)")
@@ -211,6 +217,23 @@ if tree_built:
                 problems.append(f"latency {high:.1f} ps over {MAX_LATENCY_PS:.0f} in {group} at {corner}")
         if not any(group.startswith("u_tile_") for group in groups):
             problems.append(f"no tile latency measured at {corner}")
+
+# judge the stream ports and the port registers' mean arrival
+if tree_built:
+    print("flat-timing: stream ports and the top's mean clock arrival (func mode)")
+    for corner in CORNERS:
+        values = figures[("func", corner)]
+        for name in ("stream_inputs", "stream_outputs"):
+            for side in ("setup", "hold"):
+                if f"{name}_{side}_ps" not in values:
+                    fail(f"func {corner}: no {name}_{side}_ps")
+        mean = means[("func", corner)]
+        shift = mean - RELEASE_12_MEAN_PS[corner]
+        print(f"    {corner} inputs setup {values['stream_inputs_setup_ps']:.1f}, hold {values['stream_inputs_hold_ps']:.1f}; "
+              f"outputs setup {values['stream_outputs_setup_ps']:.1f}, hold {values['stream_outputs_hold_ps']:.1f}; "
+              f"mean arrival {mean:.1f} ps, {shift:+.1f} from release 1.2's {RELEASE_12_MEAN_PS[corner]:.1f}")
+        if abs(shift) > MAX_MEAN_SHIFT_PS:
+            problems.append(f"mean clock arrival {mean:.1f} ps at {corner}, {shift:+.1f} ps from release 1.2's")
 
 # judge the window read ports
 values = figures[("func", "SS")]

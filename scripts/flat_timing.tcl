@@ -83,6 +83,20 @@ figure hold_tns_ps [format %.1f [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > [file rootname $report_file].setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > [file rootname $report_file].hold.txt
 
+# report the stream ports
+# Worst slack from the stream inputs and to the stream outputs, at the session's corner.
+if {$mode eq "func"} {
+    set stream_inputs [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}]
+    set stream_outputs [get_ports {activation_ready weight_ready result_valid result_data*}]
+    foreach {name option ports} [list stream_inputs -from $stream_inputs stream_outputs -to $stream_outputs] {
+        foreach {side delay} {setup max hold min} {
+            set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1]
+            if {![llength $paths]} { error "no $side path $option the $name" }
+            figure ${name}_${side}_ps [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        }
+    }
+}
+
 # measure each flop's clock arrival
 # Latency is the late rising arrival at the flop's clock pin, derates included, and skew is the spread of
 # those arrivals over a clock, or over one tile's flops.
