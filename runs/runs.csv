@@ -41,3 +41,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 020,ef7d6de,ssa_tile,release sign-off (PASS),39.0,0.0,16.3,n/a,0,4164.6,26458
 020,ef7d6de,wragby_ssa,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
 020,ef7d6de,wragby_ssa_narrow_reads,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
+021,ef7d6de,ssa_tile,release 1.2 final timed at 666 ps (flow extraction),-13.2,-326.2,>0,n/a,0,4164.6,26458
+021,ef7d6de,wragby_ssa_narrow_reads,release 1.2 final timed at 666 ps (flow extraction),-33.1,-359.4,>0,n/a,0,4285.5,30587
