@@ -28,6 +28,7 @@ args = parser.parse_args()
 MAX_SLVT_PCT = 25.0
 ESTIMATES = {"ssa_tile": 39000, "wragby_ssa": 28000}
 TILES = 8
+REGION_PREFIX = "u_ahb."
 STAGES = ["final", "eco", "route", "groute", "clock", "place"]
 
 
@@ -165,7 +166,13 @@ for level in ("ssa_tile", "wragby_ssa"):
     # as logic that a free spare must reach.
     spares = read_spares(os.path.join(args.out, f"{level}.spares.tsv"))
     listed = listed_spares(eco_reports[level]) if level in eco_reports else {}
-    logic = [tuple(map(float, line.split())) for line in open(os.path.join(args.out, f"{level}.logic.tsv"))]
+    logic, names = [], []
+    for line in open(os.path.join(args.out, f"{level}.logic.tsv")):
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{level}.logic.tsv: cannot read '{line.strip()}'")
+        logic.append((float(fields[0]), float(fields[1])))
+        names.append(fields[2])
     planned = {name[len("spare_planned_"):]: int(count) for name, count in values.items() if name.startswith("spare_planned_")}
     limit = values.get("spare_reach_limit_um", 0)
     groups = sorted({spare["name"].split("_")[1] for spare in spares})
@@ -213,8 +220,18 @@ for level in ("ssa_tile", "wragby_ssa"):
         if moved:
             problems.append(f"{level}: {len(moved)} spares differ from placement, such as {moved[0]}: "
                             f"{before.get(moved[0])} against {after.get(moved[0])}")
+    # The AHB-Lite slave's logic is measured apart too, since release 1.2's fix used the spares beside it.
+    # Synthesis keeps module names on registers only, so the region is the box around the slave's registers
+    # and holds every logic cell inside it.
+    anchors = [place for place, name in zip(logic, names) if name.startswith(REGION_PREFIX)]
+    region = []
+    if anchors:
+        low_x, high_x = min(x for x, y in anchors), max(x for x, y in anchors)
+        low_y, high_y = min(y for x, y in anchors), max(y for x, y in anchors)
+        region = [(x, y) for x, y in logic if low_x <= x <= high_x and low_y <= y <= high_y]
     logic += [(spare["x"], spare["y"]) for spare in used]
     reach = {}
+    region_reach = {}
     for kind in planned:
         sites = [(spare["x"], spare["y"]) for spare in spares
                  if spare["kind"] == kind and spare["tied"] and spare["open"] and not spare["used"]]
@@ -222,6 +239,8 @@ for level in ("ssa_tile", "wragby_ssa"):
             reach[kind] = float("inf")
             continue
         reach[kind] = max(min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites) for x, y in logic)
+        if region:
+            region_reach[kind] = max(min(abs(x - site_x) + abs(y - site_y) for site_x, site_y in sites) for x, y in region)
     # judge the reach
     # The reach limit holds for the spares as placed. After a functional ECO has used some, the reach of the
     # free ones is reported against the limit, since a later fix near the used ones takes its gates from
@@ -235,7 +254,8 @@ for level in ("ssa_tile", "wragby_ssa"):
     masters = {}
     for spare in spares:
         masters[spare["master"]] = masters.get(spare["master"], 0) + 1
-    values.update(spare_groups=len(groups), spare_reach=reach, spares_used=used,
+    values.update(spare_groups=len(groups), spare_reach=reach, spares_used=used, region_reach=region_reach,
+                  region_cells=len(region),
                   spare_leakage_uw=spare_leakage_uw(masters) if masters else 0.0,
                   spare_slvt=sum(1 for spare in spares if spare["master"].endswith("_SL")))
     figures[level] = values
@@ -273,6 +293,9 @@ for level, values in figures.items():
     for label, text in rows:
         print(f"    {label:26}{text}")
     print("    spare reach by kind      " + ", ".join(f"{kind} {distance:.1f}" for kind, distance in values["spare_reach"].items()))
+    if values["region_reach"]:
+        print(f"    reach at the AHB-Lite slave ({values['region_cells']} cells) "
+              + ", ".join(f"{kind} {distance:.1f}" for kind, distance in values["region_reach"].items()))
     if level in eco_reports:
         used = values["spares_used"]
         print(f"    {'spares used':26}{len(used):9d}     (reach above is from the free spares; "

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     set center_x [expr {($x + [$master getWidth] / 2.0) / $dbu}]
     set center_y [expr {($y + [$master getHeight] / 2.0) / $dbu}]
     if {![regexp {^spare_([0-9]+)_(.+)_([0-9]+)$} [$inst getName] -> group kind index]} {
-        puts $logic_table [format "%.3f %.3f" $center_x $center_y]
+        puts $logic_table [format "%.3f %.3f %s" $center_x $center_y [$inst getName]]
         continue
     }
     incr spare_cells
