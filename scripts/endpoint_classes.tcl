@@ -29,7 +29,7 @@ proc path_class {level start end start_clock end_clock} {
     if {$level eq "ssa_tile"} {
         if {$start_port || $end_port} { return "tile ports" }
         if {[string match *product_* $end] || [string match u_window_row* $start]} { return "window read, offset select and multiply" }
-        if {[string match *u_fp32* $start] || [string match *u_fp32* $end] || [string match *drain* $end]} { return "drain and FP32 conversion" }
+        if {[string match *u_convert* $start] || [string match *u_convert* $end] || [string match *drain* $end]} { return "drain and FP32 conversion" }
         if {[string match u_accum* $end] || [string match *u_column_add* $end]} { return "column sum into the accumulator file" }
         if {[string match *partial_* $end]} { return "align and compress" }
         return "other tile logic"
@@ -42,6 +42,7 @@ proc path_class {level start end start_clock end_clock} {
     if {$start_port || $end_port} { return "other ports" }
     if {[string match u_feeder.*u_sram* $end]} { return "activation buffer writes" }
     if {[string match u_weights.*u_sram* $end]} { return "weight bank writes" }
+    if {[string match u_seq.* $end]} { return "sequencer" }
     return "other top logic"
 }
 
@@ -70,7 +71,9 @@ foreach path $paths {
 
 # write the table
 set out [open $report_file w]
-puts $out [format "%s %s %s %s: %d failing endpoints" $level $mode $corner $check [llength $paths]]
+set total 0.0
+foreach item $listed { set total [expr {$total + [lindex $item 0]}] }
+puts $out [format "%s %s %s %s: %d failing endpoints, total %.1f ps" $level $mode $corner $check [llength $paths] $total]
 foreach class [lsort [dict keys $count]] {
     set line [format "%-42s %6d %8.1f ps  %s" $class [dict get $count $class] [dict get $worst $class] [dict get $example $class]]
     puts $out $line
