@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-views handoff-check $(addprefix trial-signoff-,ssa_tile wragby_ssa)
+.PHONY: handoff handoff-views handoff-check handoff-pins $(addprefix trial-signoff-,ssa_tile wragby_ssa)
 
 # inputs and outputs
 # The views come from each level's final layout in build/ and its sign-off run, so make signoff comes first.
@@ -107,7 +107,19 @@ handoff-check:
 	python3 scripts/check_views.py --views $(HANDOFF_DIR) --levels "$(HANDOFF_LEVELS)" --timer "sta -no_splash -threads 4 -exit" \
 		--reader "openroad -no_splash -threads 4 -exit" --out $(HANDOFF_CHECK_OUT)
 
+# outline and pins against release 1.2's
+# Release 1.3 fits release 1.2's slot, so each level's outline, pin names, pin shapes and pin layers must equal
+# those listed from 1.2's hand-off LEF in tests/cases/. Obstructions may differ and are reported.
+handoff-pins:
+	@failed=""; \
+	for level in $(HANDOFF_LEVELS); do \
+		python3 scripts/lef_pins.py $(HANDOFF_DIR)/$$level/$$level.lef --compare tests/cases/$${level}_release_1.2.pins \
+			|| failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "handoff-pins: FAIL ($${failed# })"; exit 1; }
+
 handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-pins
 	$(MAKE) --no-print-directory handoff-check
 
 # sign-off folders from the flow's extraction
