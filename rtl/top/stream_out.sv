@@ -9,11 +9,13 @@
 // the skid is empty and the output register is free goes straight to the
 // output register.
 //
-// result_ready arrives late in the cycle, so it does not fan out to the data:
-// the output data register's clock is gated by "free" (empty or taken), and
-// an arriving beat is always written into the skid entry that the write
-// pointer names (free whenever a beat arrives, by readout's count). Only the
-// gate's enable and a few control flip-flops see result_ready.
+// result_ready arrives late in the cycle, so it reaches no clock gate: a gate
+// fires about 100 ps before the flip-flops behind it and wants its enable 50 ps
+// ahead of that. The output data register's clock is gated by "load", which
+// registers alone decide (empty, or a beat held or arriving), and result_ready
+// selects between a new beat and the old one at the register's input. An
+// arriving beat is always written into the skid entry that the write pointer
+// names (free whenever a beat arrives, by readout's count).
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +37,7 @@ module stream_out (
   logic         skid_write;
   logic         skid_read;
   logic         output_free;
+  logic         output_load;
   logic         skid_occupied;
   logic         push;
   logic         pop;
@@ -42,6 +45,7 @@ module stream_out (
 
   assign output_free   = ~output_valid | result_ready;
   assign skid_occupied = (skid_count != 2'd0);
+  assign output_load   = ~output_valid | skid_occupied | in_valid;
   assign pop           = output_free & skid_occupied;
   assign push          = in_valid & ~(output_free & ~skid_occupied);
 
@@ -69,13 +73,15 @@ module stream_out (
 
   clock_gate u_o_gate (
     .clk         (clk),
-    .enable      (output_free),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clock (output_clock)
   );
 
-  always_ff @(posedge output_clock)
-    output_data <= skid_occupied ? skid[skid_read] : in_data;
+  always_ff @(posedge output_clock) begin
+    if (output_free)
+      output_data <= skid_occupied ? skid[skid_read] : in_data;
+  end
 
   assign count        = output_valid + skid_count;
   assign result_valid = output_valid;
