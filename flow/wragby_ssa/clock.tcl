@@ -143,12 +143,11 @@ foreach port $stream_inputs {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
         set register [get_property $pin instance]
         if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
-        dict set stream_registers [get_full_name $register] 1
         set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
         set chain {}
         while {1} {
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {$driver eq ""} break
+            if {$driver eq ""} { set chain {}; break }
             set cell [get_property $driver instance]
             if {![string match BUF* [get_property $cell ref_name]]} {
                 if {![string match ICG* [get_property $cell ref_name]]} { set chain {} }
@@ -157,6 +156,8 @@ foreach port $stream_inputs {
             lappend chain [get_full_name $cell]
             set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
         }
+        if {![llength $chain]} continue
+        dict set stream_registers [get_full_name $register] 1
         foreach name $chain { dict set stream_buffers $name 1 }
     }
 }
