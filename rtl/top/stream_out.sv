@@ -9,13 +9,14 @@
 // the skid is empty and the output register is free goes straight to the
 // output register.
 //
-// result_ready arrives late in the cycle, so it reaches no clock gate: a gate
-// fires about 100 ps before the flip-flops behind it and wants its enable 50 ps
-// ahead of that. The output data register's clock is gated by "load", which
-// registers alone decide (empty, or a beat held or arriving), and result_ready
-// selects between a new beat and the old one at the register's input. An
-// arriving beat is always written into the skid entry that the write pointer
-// names (free whenever a beat arrives, by readout's count).
+// result_ready arrives late in the cycle, so it does not fan out to the data:
+// the output data register's clock is gated by "free" (empty or taken), and
+// an arriving beat is always written into the skid entry that the write
+// pointer names (free whenever a beat arrives, by readout's count). Each gate
+// clocks 16 flip-flops with no buffer between, so it fires only its own delay
+// ahead of them; one gate for all 128 fired about 100 ps ahead and wanted
+// result_ready sooner than its budget gives. The control flip-flops take their
+// next values for both values of result_ready, which then only selects.
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,6 +31,8 @@ module stream_out (
   output logic [127:0] result_data
 );
 
+  localparam int SLICE = 16;
+
   logic         output_valid;
   logic [127:0] output_data;
   logic [127:0] skid [2];
@@ -37,17 +40,55 @@ module stream_out (
   logic         skid_write;
   logic         skid_read;
   logic         output_free;
-  logic         output_load;
   logic         skid_occupied;
-  logic         push;
-  logic         pop;
-  logic         output_clock;
+  logic [127:0] next_data;
+
+  // next control state with the output register held or taken
+  logic         valid_held;
+  logic         valid_taken;
+  logic [1:0]   count_held;
+  logic [1:0]   count_taken;
+  logic         write_held;
+  logic         write_taken;
+  logic         read_held;
+  logic         read_taken;
 
   assign output_free   = ~output_valid | result_ready;
   assign skid_occupied = (skid_count != 2'd0);
-  assign output_load   = ~output_valid | skid_occupied | in_valid;
-  assign pop           = output_free & skid_occupied;
-  assign push          = in_valid & ~(output_free & ~skid_occupied);
+
+  // A held output register frees only when it is empty
+  always_comb begin
+    valid_held  = output_valid;
+    count_held  = skid_count;
+    write_held  = skid_write;
+    read_held   = skid_read;
+    if (!output_valid) begin
+      valid_held = skid_occupied | in_valid;
+      if (skid_occupied) begin
+        count_held = skid_count - 2'd1 + (in_valid ? 2'd1 : 2'd0);
+        read_held  = ~skid_read;
+      end
+      if (in_valid & skid_occupied)
+        write_held = ~skid_write;
+    end else if (in_valid) begin
+      count_held = skid_count + 2'd1;
+      write_held = ~skid_write;
+    end
+  end
+
+  // A taken output register is free
+  always_comb begin
+    valid_taken = skid_occupied | in_valid;
+    count_taken = skid_count;
+    write_taken = skid_write;
+    read_taken  = skid_read;
+    if (skid_occupied) begin
+      count_taken = skid_count - 2'd1 + (in_valid ? 2'd1 : 2'd0);
+      read_taken  = ~skid_read;
+      if (in_valid)
+        write_taken = ~skid_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,13 +97,10 @@ module stream_out (
       skid_write   <= 1'b0;
       skid_read    <= 1'b0;
     end else begin
-      if (output_free)
-        output_valid <= skid_occupied | in_valid;
-      skid_count <= skid_count + (push ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
-      if (push)
-        skid_write <= ~skid_write;
-      if (pop)
-        skid_read <= ~skid_read;
+      output_valid <= result_ready ? valid_taken : valid_held;
+      skid_count   <= result_ready ? count_taken : count_held;
+      skid_write   <= result_ready ? write_taken : write_held;
+      skid_read    <= result_ready ? read_taken : read_held;
     end
   end
 
@@ -71,16 +109,21 @@ module stream_out (
       skid[skid_write] <= in_data;
   end
 
-  clock_gate u_o_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clock (output_clock)
-  );
+  // output register, gated in slices of 16 bits
+  assign next_data = skid_occupied ? skid[skid_read] : in_data;
 
-  always_ff @(posedge output_clock) begin
-    if (output_free)
-      output_data <= skid_occupied ? skid[skid_read] : in_data;
+  for (genvar s = 0; s < 128 / SLICE; s++) begin : g_slice
+    logic slice_clock;
+
+    clock_gate u_o_gate (
+      .clk         (clk),
+      .enable      (output_free),
+      .test_enable (scan_en),
+      .gated_clock (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock)
+      output_data[s * SLICE +: SLICE] <= next_data[s * SLICE +: SLICE];
   end
 
   assign count        = output_valid + skid_count;
