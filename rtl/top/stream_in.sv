@@ -6,10 +6,12 @@
 // the new beat, and it never stalls a beat, so no skid entry is needed and a
 // beat taken at edge n is in out_data from cycle n + 1 on. The data register's
 // clock is gated by the take itself (valid and ready), so the stream's late
-// valid reaches one clock gate rather than the data enables, and the data hold
-// until the next beat. Side information (the beat's place, from the consumer)
-// is stored with the beat. ready and out_valid are cleared by the compute
-// reset.
+// valid reaches the clock gates rather than the data enables, and the data hold
+// until the next beat. Each gate clocks 16 flip-flops with no buffer between,
+// so it fires only its own delay ahead of them; one gate for the whole register
+// fired about 80 ps ahead and wanted the valid sooner than its budget gives.
+// Side information (the beat's place, from the consumer) is stored with the
+// beat. ready and out_valid are cleared by the compute reset.
 module stream_in #(
   parameter int WIDTH      = 256,
   parameter int SIDE_WIDTH = 1
@@ -33,7 +35,6 @@ module stream_in #(
 
   logic ready_q;
   logic valid_q;
-  logic data_clock;
 
   assign fire     = in_valid & ready_q;
   assign in_ready = ready_q;
@@ -51,17 +52,32 @@ module stream_in #(
     end
   end
 
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (fire),
-    .test_enable (scan_en),
-    .gated_clock (data_clock)
-  );
+  // data register, gated in slices of 16 bits
+  localparam int BITS   = WIDTH + SIDE_WIDTH;
+  localparam int SLICE  = 16;
+  localparam int SLICES = (BITS + SLICE - 1) / SLICE;
 
-  always_ff @(posedge data_clock) begin
-    out_data <= in_data;
-    out_side <= in_side;
+  logic [SLICES * SLICE - 1:0] beat_in;
+  logic [SLICES * SLICE - 1:0] beat_q;
+
+  assign beat_in = (SLICES * SLICE)'({in_side, in_data});
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic slice_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fire),
+      .test_enable (scan_en),
+      .gated_clock (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock)
+      beat_q[s * SLICE +: SLICE] <= beat_in[s * SLICE +: SLICE];
   end
+
+  assign out_data = beat_q[WIDTH - 1:0];
+  assign out_side = beat_q[BITS - 1:WIDTH];
 
   assign out_valid = valid_q;
 
