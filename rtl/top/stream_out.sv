@@ -9,14 +9,14 @@
 // the skid is empty and the output register is free goes straight to the
 // output register.
 //
-// result_ready arrives late in the cycle, so it does not fan out to the data:
-// the output data register's clock is gated by "free" (empty or taken), and
-// an arriving beat is always written into the skid entry that the write
-// pointer names (free whenever a beat arrives, by readout's count). Each gate
-// clocks 16 flip-flops with no buffer between, so it fires only its own delay
-// ahead of them; one gate for all 128 fired about 100 ps ahead and wanted
-// result_ready sooner than its budget gives. The control flip-flops take their
-// next values for both values of result_ready, which then only selects.
+// result_ready arrives late in the cycle, so every register that it steers
+// takes its next value for both values of result_ready, and result_ready only
+// selects between the two. The output data register's clock is gated by
+// registers alone (empty, or a beat held or arriving): a clock gate fires about
+// 100 ps before the flip-flops behind it and wants its enable 50 ps ahead of
+// that, which a late result_ready cannot meet. An arriving beat is always
+// written into the skid entry that the write pointer names (free whenever a
+// beat arrives, by readout's count).
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,17 +31,17 @@ module stream_out (
   output logic [127:0] result_data
 );
 
-  localparam int SLICE = 16;
-
   logic         output_valid;
   logic [127:0] output_data;
   logic [127:0] skid [2];
   logic [1:0]   skid_count;
   logic         skid_write;
   logic         skid_read;
-  logic         output_free;
   logic         skid_occupied;
+  logic         output_load;
+  logic         output_clock;
   logic [127:0] next_data;
+  logic [127:0] kept_data;
 
   // next control state with the output register held or taken
   logic         valid_held;
@@ -53,15 +53,14 @@ module stream_out (
   logic         read_held;
   logic         read_taken;
 
-  assign output_free   = ~output_valid | result_ready;
   assign skid_occupied = (skid_count != 2'd0);
 
   // A held output register frees only when it is empty
   always_comb begin
-    valid_held  = output_valid;
-    count_held  = skid_count;
-    write_held  = skid_write;
-    read_held   = skid_read;
+    valid_held = output_valid;
+    count_held = skid_count;
+    write_held = skid_write;
+    read_held  = skid_read;
     if (!output_valid) begin
       valid_held = skid_occupied | in_valid;
       if (skid_occupied) begin
@@ -109,22 +108,21 @@ module stream_out (
       skid[skid_write] <= in_data;
   end
 
-  // output register, gated in slices of 16 bits
-  assign next_data = skid_occupied ? skid[skid_read] : in_data;
+  // output register
+  // A held register keeps a valid beat and takes the next one when empty.
+  assign next_data   = skid_occupied ? skid[skid_read] : in_data;
+  assign kept_data   = output_valid ? output_data : next_data;
+  assign output_load = ~output_valid | skid_occupied | in_valid;
 
-  for (genvar s = 0; s < 128 / SLICE; s++) begin : g_slice
-    logic slice_clock;
+  clock_gate u_o_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
 
-    clock_gate u_o_gate (
-      .clk         (clk),
-      .enable      (output_free),
-      .test_enable (scan_en),
-      .gated_clock (slice_clock)
-    );
-
-    always_ff @(posedge slice_clock)
-      output_data[s * SLICE +: SLICE] <= next_data[s * SLICE +: SLICE];
-  end
+  always_ff @(posedge output_clock)
+    output_data <= result_ready ? next_data : kept_data;
 
   assign count        = output_valid + skid_count;
   assign result_valid = output_valid;
