@@ -5,13 +5,14 @@
 // only when this register is empty or is emptied at the edge that would take
 // the new beat, and it never stalls a beat, so no skid entry is needed and a
 // beat taken at edge n is in out_data from cycle n + 1 on. The data register's
-// clock is gated by the take itself (valid and ready), so the stream's late
-// valid reaches the clock gates rather than the data enables, and the data hold
-// until the next beat. Each gate clocks 16 flip-flops with no buffer between,
-// so it fires only its own delay ahead of them; one gate for the whole register
-// fired about 80 ps ahead and wanted the valid sooner than its budget gives.
-// Side information (the beat's place, from the consumer) is stored with the
-// beat. ready and out_valid are cleared by the compute reset.
+// clock is gated by ready alone and loads at every edge where ready is high,
+// a beat or not. By the rule above, the register holds nothing that is still
+// needed at such an edge, and without a beat out_valid falls, so what it then
+// holds is never read. The stream's valid arrives late in the cycle and
+// reaches no clock gate, since a gate fires about 80 ps before the flip-flops
+// behind it and wants its enable 50 ps ahead of that. Side information (the
+// beat's place, from the consumer) is stored with the beat. ready and out_valid
+// are cleared by the compute reset.
 module stream_in #(
   parameter int WIDTH      = 256,
   parameter int SIDE_WIDTH = 1
@@ -35,6 +36,7 @@ module stream_in #(
 
   logic ready_q;
   logic valid_q;
+  logic data_clock;
 
   assign fire     = in_valid & ready_q;
   assign in_ready = ready_q;
@@ -52,32 +54,17 @@ module stream_in #(
     end
   end
 
-  // data register, gated in slices of 16 bits
-  localparam int BITS   = WIDTH + SIDE_WIDTH;
-  localparam int SLICE  = 16;
-  localparam int SLICES = (BITS + SLICE - 1) / SLICE;
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
 
-  logic [SLICES * SLICE - 1:0] beat_in;
-  logic [SLICES * SLICE - 1:0] beat_q;
-
-  assign beat_in = (SLICES * SLICE)'({in_side, in_data});
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic slice_clock;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (fire),
-      .test_enable (scan_en),
-      .gated_clock (slice_clock)
-    );
-
-    always_ff @(posedge slice_clock)
-      beat_q[s * SLICE +: SLICE] <= beat_in[s * SLICE +: SLICE];
+  always_ff @(posedge data_clock) begin
+    out_data <= in_data;
+    out_side <= in_side;
   end
-
-  assign out_data = beat_q[WIDTH - 1:0];
-  assign out_side = beat_q[BITS - 1:WIDTH];
 
   assign out_valid = valid_q;
 
