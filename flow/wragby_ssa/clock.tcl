@@ -131,7 +131,7 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # set the stream registers' clock arrival
-# The stream input registers sit one or two buffer levels below their clock gates, and the port budgets count
+# The activation and weight registers sit one or two buffer levels below their clock gates, and the port budgets count
 # from the mean arrival over the top's flip-flops, so with the kit's LVT buffers those registers were clocked
 # up to 9 ps after the mean at FF and their inputs needed hold buffers. Every buffer between such a gate and
 # its registers takes the SLVT cell of the same size here, once the tree stands, so that the arrival is set
@@ -139,7 +139,7 @@ set_wire_rc -clock -layer M5
 set stream_inputs [get_ports $late_hold_ports]
 set stream_buffers [dict create]
 set stream_registers [dict create]
-foreach port $stream_inputs {
+foreach port [get_ports {activation_* weight_*} -filter "direction == input"] {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
         set register [get_property $pin instance]
         if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
