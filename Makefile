@@ -4,7 +4,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci signoff clean \
 	tile-synth tile-floorplan tile-place tile-clock tile-groute tile-route tile-eco tile-final tile-gds tile-abstract tile-picture tile-sim tile-equiv \
-	top-synth top-floorplan top-place top-clock top-groute top-route top-hold top-eco top-final top-gds top-picture top-sim \
+	top-synth top-floorplan top-place top-clock top-groute top-route top-eco top-final top-gds top-picture top-sim \
 	ci-function ci-layout ci-early ci-floorplan ci-route top-equiv handoff signoff-tile signoff-top
 
 include tools/tools.mk
@@ -105,7 +105,7 @@ $(2)/route.def: $(2)/route.hash
 	$$(call pnr_stage,$(1),$(2),route,flow/lib/route.tcl)
 	@cat $(2)/reports/route.txt
 
-$(2)/eco.hash: $(2)/$(eco_from_$(1)).def flow/$(1)/setup.tcl flow/$(1)/eco.tcl tools/hooks/routed_repair.tcl $(routed_lib) $(3) tools/tools.mk FORCE
+$(2)/eco.hash: $(2)/route.def flow/$(1)/setup.tcl flow/$(1)/eco.tcl tools/hooks/routed_repair.tcl $(routed_lib) $(3) tools/tools.mk FORCE
 	$$(hash_inputs)
 
 $(2)/eco.def: $(2)/eco.hash
@@ -121,10 +121,6 @@ $(2)/final.def: $(2)/final.hash
 	$$(call pnr_stage,$(1),$(2),final,flow/lib/final.tcl)
 	@cat $(2)/reports/final.txt
 endef
-
-# The top's timing ECO starts from the stream inputs' hold repair at FF, the tile's from detailed routing.
-eco_from_ssa_tile := route
-eco_from_wragby_ssa := hold
 
 routed_lib := $(open_stage) flow/lib/place_report.tcl flow/lib/routed_report.tcl tools/hooks/route_check.tcl \
 	tools/hooks/extract.tcl tools/hooks/corner_reports.tcl
@@ -236,21 +232,10 @@ $(top_dir)/clock.def: $(top_dir)/clock.hash
 
 top-clock: $(top_dir)/clock.def
 
-# top stream input hold, at FF alone
-$(top_dir)/hold.hash: $(top_dir)/route.def flow/wragby_ssa/setup.tcl flow/wragby_ssa/hold.tcl tools/hooks/routed_repair.tcl \
-		$(routed_lib) constraints/wragby_ssa.func.sdc $(tile_views) tools/tools.mk FORCE
-	$(hash_inputs)
-
-$(top_dir)/hold.def: $(top_dir)/hold.hash
-	@echo "stream input hold: wragby_ssa"
-	$(call pnr_stage,wragby_ssa,$(top_dir),hold,flow/wragby_ssa/hold.tcl)
-	@cat $(top_dir)/reports/hold.txt
-
 $(eval $(call routed_stages,wragby_ssa,$(top_dir),constraints/wragby_ssa.func.sdc $(tile_views)))
 
 top-groute: $(top_dir)/groute.def
 top-route: $(top_dir)/route.def
-top-hold: $(top_dir)/hold.def
 top-eco: $(top_dir)/eco.def
 top-final: $(top_dir)/final.def
 

@@ -41,8 +41,35 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 60
 set clock_max_slew 55
+set clock_trunk_levels 2
 set clock_tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
 source tools/hooks/clock_tree.tcl
+
+# set the mean clock arrival
+# The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops, 338.6 ps at
+# SS. The tree as built read 354.1 ps once routed (run 022), so the buffers of the first clock_trunk_levels
+# levels below the clk port take the SLVT cell of the same size, which brings every sink earlier alike.
+set trunk_nets [list [[$block findBTerm clk] getNet]]
+set trunk_buffers 0
+for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
+    set next_nets {}
+    foreach net $trunk_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![string match BUF* [$master getName]]} continue
+            set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
+            if {$faster ne "NULL" && $faster ne $master} {
+                $inst swapMaster $faster
+                incr trunk_buffers
+            }
+            lappend next_nets [[$inst findITerm Y] getNet]
+        }
+    }
+    set trunk_nets $next_nets
+}
+puts "clock: $trunk_buffers buffers of the first $clock_trunk_levels trunk levels take SLVT"
 
 # hold the spare flip-flops
 foreach inst [$block getInsts] {

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 set stage eco
-set previous hold
+set previous route
 set flow_corners {SS FF}
 set ::clock_tree_built 1
 set open_parasitics extract
@@ -18,8 +18,8 @@ set eco_setup_margin 20
 set eco_hold_margin 15
 
 # report the stream inputs before repair
-# Their hold was repaired at FF alone in the stage before (late_hold_ports in setup.tcl), and this session,
-# which holds both corners, leaves it alone.
+# Their registers' clock arrival was set in the clock stage, and their hold is first repaired here, on
+# extracted wires (late_hold_ports in setup.tcl).
 set stream_hold 1e9
 set stream_setup 1e9
 foreach port [get_ports $late_hold_ports] {
@@ -31,9 +31,7 @@ foreach port [get_ports $late_hold_ports] {
 puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f ps" $stream_setup $stream_hold]
 
 # repair the last misses on extracted wires
-set_false_path -hold -from [get_ports $late_hold_ports]
 source tools/hooks/routed_repair.tcl
-unset_path_exceptions -hold -from [get_ports $late_hold_ports]
 
 # mend the last slew misses
 # The routed repair left a scan net over the library's 320 ps slew limit by 22 ps (run 016). Each such net

@@ -90,9 +90,7 @@ set hold_margin 20
 set route_adjustment 0.25
 
 # stream inputs
-# Their registers' clock arrival is set in the clock stage, and their hold is repaired only once routed, on
-# extracted wires and at FF alone (flow/wragby_ssa/hold.tcl), since before routing, and with both corners in
-# one session, that arrival read 7 to 40 ps off and buffers put in on them had to be taken back. The margin
-# is in ps.
+# Their registers' clock arrival is set in the clock stage, and their hold is repaired only in the timing ECO,
+# on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
+# and buffers put in on them had to be taken back.
 set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
-set stream_hold_margin 10
