@@ -56,19 +56,15 @@ module stream_out (
   assign skid_occupied = (skid_count != 2'd0);
 
   // A held output register frees only when it is empty
+  // A beat enters the skid only while the output register holds one, so an
+  // empty output register has an empty skid and takes an arriving beat itself.
   always_comb begin
     valid_held = output_valid;
     count_held = skid_count;
     write_held = skid_write;
     read_held  = skid_read;
     if (!output_valid) begin
-      valid_held = skid_occupied | in_valid;
-      if (skid_occupied) begin
-        count_held = skid_count - 2'd1 + (in_valid ? 2'd1 : 2'd0);
-        read_held  = ~skid_read;
-      end
-      if (in_valid & skid_occupied)
-        write_held = ~skid_write;
+      valid_held = in_valid;
     end else if (in_valid) begin
       count_held = skid_count + 2'd1;
       write_held = ~skid_write;
