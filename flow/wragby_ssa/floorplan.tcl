@@ -153,34 +153,6 @@ foreach {group patterns} $north_groups {
     set start $end
 }
 
-# keep the stream registers under their pins
-# The stream pins stand on the north edge above the north tile row, 70 um from the band. A stream register
-# placed deeper in the band took a long, weakly buffered wire from its pin and missed setup, while one at
-# the band's edge needed hold delay, and at 666 ps the window between the two is about 130 ps at SS (run
-# 022). The stream registers, the result register and their clock gates are held to a region along the
-# band's north edge, as wide as the pins and stream_region_margin beyond, so that every stream bit crosses
-# the same wire and takes the same hold delay.
-set pins_west [expr {$die_middle - $north_count * $pin_pitch / 2 - $stream_region_margin}]
-set pins_east [expr {$die_middle + $north_count * $pin_pitch / 2 + $stream_region_margin}]
-set stream_region [odb::dbRegion_create $block stream_registers]
-$stream_region setRegionType INCLUSIVE
-odb::dbBox_create $stream_region [expr {round($pins_west * $dbu)}] [expr {round(($band_top - $stream_region_height) * $dbu)}] \
-    [expr {round($pins_east * $dbu)}] [expr {round($band_top * $dbu)}]
-set stream_group [odb::dbGroup_create $stream_region stream_registers]
-set members 0
-foreach inst [$block getInsts] {
-    foreach pattern $stream_region_cells {
-        if {[string match $pattern [$inst getName]]} {
-            $stream_group addInst $inst
-            incr members
-            break
-        }
-    }
-}
-if {!$members} { error "floorplan: no cell matches stream_region_cells" }
-puts [format "floorplan: %d stream registers and gates held to x %.1f to %.1f um, y %.1f to %.1f um" \
-    $members $pins_west $pins_east [expr {$band_top - $stream_region_height}] $band_top]
-
 # put the fabric west of clk, and clocks, resets and scan east of it
 set west [ordered_ports $south_west]
 set east [ordered_ports $south_east]
