@@ -147,6 +147,61 @@ foreach entry $sram_pins {
 }
 global_connect
 
+# set the stream registers' clock arrival
+# Each stream's registers hang below one clock gate, which the tree builder balances only coarsely: in three
+# builds of this floorplan their mean arrival at SS lay from 45 ps before to 43 ps after the mean over the
+# top's flip-flops (run 022). Their inputs then missed setup or hold, and their outputs setup. Each gate is
+# moved here until its registers' mean late arrival lies within stream_arrival_tolerance (ps) of the mean
+# late arrival of the top's flip-flops: an early gate gets a delay buffer on its clock pin, and a late one
+# is hung on the net that feeds its clock driver, one level up the tree.
+proc late_mean {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+set top_clock_pins {}
+foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
+    if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend top_clock_pins $pin }
+}
+set stream_gates [dict create]
+foreach gate [get_cells -filter "ref_name =~ ICG*" $stream_gate_cells] {
+    set pins {}
+    foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat] {
+        if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend pins $pin }
+    }
+    if {![llength $pins]} { error "clock: [get_full_name $gate] clocks no register" }
+    dict set stream_gates [get_full_name $gate] $pins
+}
+if {![dict size $stream_gates]} { error "clock: no clock gate matches stream_gate_cells" }
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+dict for {gate pins} $stream_gates {
+    set moves {}
+    for {set round 0} {$round < 4} {incr round} {
+        set offset [expr {[late_mean $pins] - [late_mean $top_clock_pins]}]
+        if {abs($offset) <= $stream_arrival_tolerance} break
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$offset < 0} {
+            insert_buffer -buffer_cell $stream_delay_buffer -load_pins [get_pins $gate/CLK] \
+                -buffer_name stream_clock_delay -net_name stream_clock_delay
+            lappend moves [format "delay (%+.1f ps)" $offset]
+        } else {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set parent [[$driver findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            lappend moves [format "up (%+.1f ps)" $offset]
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %s, %d registers, %+.1f ps from the mean after %s" $gate [llength $pins] \
+        [expr {[late_mean $pins] - [late_mean $top_clock_pins]}] [expr {[llength $moves] ? [join $moves {, }] : "no move"}]]
+}
+
 # time the ports against the tree
 # The port budgets count from the mean arrival at the registers once the tree exists, so the constraints
 # are read again, on the tree's estimated wires.
@@ -157,52 +212,10 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# set the stream registers' clock arrival
-# The activation and weight registers sit one or two buffer levels below their clock gates, and the port budgets count
-# from the mean arrival over the top's flip-flops, so with the kit's LVT buffers those registers were clocked
-# up to 9 ps after the mean at FF and their inputs needed hold buffers. Every buffer between such a gate and
-# its registers takes the SLVT cell of the same size here, once the tree stands, so that the arrival is set
-# before any hold repair. Footprint and pins are the same, so the placement does not change.
-set stream_inputs [get_ports $late_hold_ports]
-set stream_buffers [dict create]
-set stream_registers [dict create]
-foreach port [get_ports {activation_* weight_*} -filter "direction == input"] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        set register [get_property $pin instance]
-        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
-        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
-        set chain {}
-        while {1} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {$driver eq ""} { set chain {}; break }
-            set cell [get_property $driver instance]
-            if {![string match BUF* [get_property $cell ref_name]]} {
-                if {![string match ICG* [get_property $cell ref_name]]} { set chain {} }
-                break
-            }
-            lappend chain [get_full_name $cell]
-            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-        }
-        if {![llength $chain]} continue
-        dict set stream_registers [get_full_name $register] 1
-        foreach name $chain { dict set stream_buffers $name 1 }
-    }
-}
-foreach name [dict keys $stream_buffers] {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
-    if {$faster eq "NULL" || $faster eq $master} continue
-    if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
-        error "[$faster getName] and [$master getName] differ in size"
-    }
-    $inst swapMaster $faster
-}
-puts "clock: [dict size $stream_buffers] clock buffers below the gates of [dict size $stream_registers] stream registers take SLVT"
-
 # repair setup at SS, then hold at FF
 # Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views, the stream inputs
 # apart (late_hold_ports in setup.tcl).
+set stream_inputs [get_ports $late_hold_ports]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 set_false_path -hold -from $stream_inputs

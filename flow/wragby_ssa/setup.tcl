@@ -94,3 +94,9 @@ set route_adjustment 0.25
 # on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
 # and buffers put in on them had to be taken back.
 set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
+
+# stream clock gates
+# The clock stage sets their registers' mean arrival to the top's mean within the tolerance, in ps.
+set stream_gate_cells {u_act_in.u_gate.u_icg u_wt_in.u_gate.u_icg u_out.u_o_gate.u_icg}
+set stream_arrival_tolerance 8
+set stream_delay_buffer BUFx4_ASAP7_75t_L
