@@ -152,12 +152,23 @@ global_connect
 # builds of this floorplan their mean arrival at SS lay from 45 ps before to 43 ps after the mean over the
 # top's flip-flops (run 022). Their inputs then missed setup or hold, and their outputs setup. Each gate is
 # moved here until its registers' mean late arrival lies within stream_arrival_tolerance (ps) of the mean
-# late arrival of the top's flip-flops: an early gate gets a delay buffer on its clock pin, and a late one
-# is hung on the net that feeds its clock driver, one level up the tree.
+# late arrival of the top's flip-flops. A gate more than stream_fine_range (ps) early gets a delay buffer on
+# its clock pin, and one as late is hung on the net that feeds its clock driver, one level up the tree, each
+# about 30 ps. Nearer than that, the buffers between the gate and its registers take the SLVT cell (earlier)
+# or the RVT cell (later) of the same size.
 proc late_mean {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
     expr {$sum / [llength $pins]}
+}
+proc set_flavour {buffers suffix} {
+    foreach inst $buffers {
+        set name [[$inst getMaster] getName]
+        regsub {_75t_(L|R|SL)$} $name "_75t_$suffix" name
+        set master [$::db findMaster $name]
+        if {$master eq "NULL"} { error "clock: no $name" }
+        $inst swapMaster $master
+    }
 }
 set top_clock_pins {}
 foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
@@ -166,36 +177,46 @@ foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
 set stream_gates [dict create]
 foreach gate [get_cells -filter "ref_name =~ ICG*" $stream_gate_cells] {
     set pins {}
+    set buffers {}
     foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat] {
         if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend pins $pin }
     }
+    foreach cell [get_cells -of_objects [get_pins -of_objects [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat]]] {
+        if {[string match BUF* [get_property $cell ref_name]]} { lappend buffers [$block findInst [get_full_name $cell]] }
+    }
     if {![llength $pins]} { error "clock: [get_full_name $gate] clocks no register" }
-    dict set stream_gates [get_full_name $gate] $pins
+    dict set stream_gates [get_full_name $gate] [list $pins [lsort -unique $buffers]]
 }
 if {![dict size $stream_gates]} { error "clock: no clock gate matches stream_gate_cells" }
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-dict for {gate pins} $stream_gates {
+dict for {gate members} $stream_gates {
+    lassign $members pins buffers
     set moves {}
-    for {set round 0} {$round < 4} {incr round} {
+    set flavour L
+    for {set round 0} {$round < 6} {incr round} {
         set offset [expr {[late_mean $pins] - [late_mean $top_clock_pins]}]
         if {abs($offset) <= $stream_arrival_tolerance} break
         set clock_pin [[$block findInst $gate] findITerm CLK]
-        set net [$clock_pin getNet]
-        if {$offset < 0} {
+        if {$offset < -$stream_fine_range || ($offset < 0 && $flavour eq "R")} {
             insert_buffer -buffer_cell $stream_delay_buffer -load_pins [get_pins $gate/CLK] \
                 -buffer_name stream_clock_delay -net_name stream_clock_delay
+            set flavour L
             lappend moves [format "delay (%+.1f ps)" $offset]
-        } else {
+        } elseif {$offset > $stream_fine_range || ($offset > 0 && $flavour eq "SL")} {
             set driver ""
-            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set parent [[$driver findITerm A] getNet]
             $clock_pin disconnect
-            $clock_pin connect $parent
+            $clock_pin connect [[$driver findITerm A] getNet]
+            set flavour L
             lappend moves [format "up (%+.1f ps)" $offset]
+        } else {
+            set flavour [expr {$offset > 0 ? "SL" : "R"}]
+            lappend moves [format "%s below the gate (%+.1f ps)" [dict get {SL SLVT R RVT} $flavour] $offset]
         }
+        set_flavour $buffers $flavour
         estimate_parasitics -placement
     }
     puts [format "clock: %s, %d registers, %+.1f ps from the mean after %s" $gate [llength $pins] \
