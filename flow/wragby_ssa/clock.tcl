@@ -181,7 +181,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" $stream_gate_cells] {
     foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat] {
         if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend pins $pin }
     }
-    foreach cell [get_cells -of_objects [get_pins -of_objects [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat]]] {
+    foreach cell [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat]] {
         if {[string match BUF* [get_property $cell ref_name]]} { lappend buffers [$block findInst [get_full_name $cell]] }
     }
     if {![llength $pins]} { error "clock: [get_full_name $gate] clocks no register" }
