@@ -153,40 +153,6 @@ foreach {group patterns} $north_groups {
     set start $end
 }
 
-# keep the result register near its pins
-# The timing-driven placer put the result register beside the output staging, 115 um from the result pins,
-# and both its input from result_ready and its output to result_data then missed setup by about 50 ps at
-# global route (run 022). At 666 ps the two paths together leave about 420 ps for the wires to the pins
-# and result_ready's fan-out. The result register, its control and its clock gate are held to a region
-# at the top of the band under the result pins, result_region_height tall and result_region_margin wider
-# than the pins on each side. The stream input registers need no region: the placer puts them there.
-set result_west [expr {$die_middle - $north_count * $pin_pitch / 2}]
-foreach {group patterns} $north_groups {
-    if {$group eq "result"} break
-    set result_west [expr {$result_west + [llength $names($group)] * $pin_pitch}]
-}
-set result_east [expr {$result_west + [llength $names(result)] * $pin_pitch}]
-set result_region [odb::dbRegion_create $block result_register]
-$result_region setRegionType INCLUSIVE
-odb::dbBox_create $result_region [expr {round(($result_west - $result_region_margin) * $dbu)}] \
-    [expr {round(($band_top - $result_region_height) * $dbu)}] \
-    [expr {round(($result_east + $result_region_margin) * $dbu)}] [expr {round($band_top * $dbu)}]
-set result_group [odb::dbGroup_create $result_region result_register]
-set members 0
-foreach inst [$block getInsts] {
-    foreach pattern $result_region_cells {
-        if {[string match $pattern [$inst getName]]} {
-            $result_group addInst $inst
-            incr members
-            break
-        }
-    }
-}
-if {!$members} { error "floorplan: no cell matches result_region_cells" }
-puts [format "floorplan: %d cells of the result register held to x %.1f to %.1f um, y %.1f to %.1f um" $members \
-    [expr {$result_west - $result_region_margin}] [expr {$result_east + $result_region_margin}] \
-    [expr {$band_top - $result_region_height}] $band_top]
-
 # put the fabric west of clk, and clocks, resets and scan east of it
 set west [ordered_ports $south_west]
 set east [ordered_ports $south_east]

@@ -34,9 +34,6 @@ set north_groups [list \
     weight     {weight_valid weight_ready weight_data[*]} \
     activation {activation_valid activation_ready activation_data[*]} \
     result     {result_valid result_ready result_data[*]}]
-set result_region_cells {u_out.output_* u_out.skid_count* u_out.skid_write* u_out.skid_read* u_out.u_o_gate.*}
-set result_region_margin 10
-set result_region_height 20
 set south_west {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]
                 ahb_hrdata[*] ahb_hreadyout ahb_hresp}
 set south_east {hclk hresetn rst_n scan_en test_mode scan_in[*] scan_out[*]}
