@@ -1,7 +1,9 @@
 # wragby_ssa, functional mode
 
 # compute clock
-create_clock -name clk -period 666 [get_ports clk]
+# The crossing and reset bounds and the scan ports' budgets below follow this period.
+set compute_period 666
+create_clock -name clk -period $compute_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -53,13 +55,14 @@ set_output_delay {*}$compute -max 333 $stream_outputs
 set_output_delay {*}$compute -min 0 $stream_outputs
 
 # scan and test ports on clk
-# They carry no functional data, so the tester's side takes 10% of the period (67 ps), which leaves the wire
+# They carry no functional data, so the tester's side takes 10% of the period (67 ps at 666 ps), which leaves the wire
 # from the south edge to a chain's first or last flop anywhere in the band.
 set compute_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_en test_mode}]
 set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$compute -max 67 $compute_scan_inputs
+set scan_budget [expr {round(0.1 * $compute_period)}]
+set_input_delay {*}$compute -max $scan_budget $compute_scan_inputs
 set_input_delay {*}$compute -min 0 $compute_scan_inputs
-set_output_delay {*}$compute -max 67 $compute_scan_outputs
+set_output_delay {*}$compute -max $scan_budget $compute_scan_outputs
 set_output_delay {*}$compute -min 0 $compute_scan_outputs
 
 # AHB-Lite interface on hclk
@@ -80,19 +83,19 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
 # compute-domain reset
 # rst_n is asserted with no relation to either clock and enters a two-stage synchronizer in each domain.
-set_max_delay 666 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $compute_period -ignore_clock_latency -from [get_ports rst_n]
 # Its synchronizers take any arrival, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
 # command crossing, hclk to clk
 # The request bit is synchronized and the command bank is held until the answer returns, so one clk period bounds
 # every path and keeps the bank ahead of the request.
-set_max_delay 666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The clocks have no fixed phase, so hold between them means nothing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # status crossing, clk to hclk
 # The answer, ready level and status copies are synchronized or held under the loop's handshake, bounded as above.
-set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clocks have no fixed phase, so hold between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -63,19 +63,20 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # compute-domain reset
 # In test mode rst_n bypasses its synchronizer, but the tester still changes it with no fixed relation to the
-# clock edge, so it keeps the functional bound of one clk period.
-set_max_delay 666 -ignore_clock_latency -from [get_ports rst_n]
+# clock edge, so it keeps the functional bound of one functional clk period.
+set functional_period 666
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 # It is held steady through a shift, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
 # command crossing, hclk to clk
 # The crossings keep their functional bound of one clk period, since their wires are the same in this mode.
-set_max_delay 666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No chain crosses between the clocks, so no path between them needs hold.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # status crossing, clk to hclk
 # Bounded as the command crossing.
-set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No chain crosses between the clocks, so no path between them needs hold.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
