@@ -49,7 +49,7 @@ tile-synth: $(tile_dir)/synth.v
 
 # tile floorplan
 $(tile_dir)/floorplan.hash: $(tile_dir)/synth.v flow/ssa_tile/setup.tcl flow/ssa_tile/floorplan.tcl $(floorplan_lib) \
-		flow/lib/edge_pins.tcl flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
+		flow/lib/fixed_pins.tcl flow/ssa_tile/pins.txt flow/lib/block_grid.tcl flow/lib/scan_swap.tcl \
 		tools/hooks/tracks.tcl tools/hooks/floorplan_rows.tcl constraints/ssa_tile.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
@@ -198,7 +198,7 @@ top-synth: $(top_dir)/synth.v
 
 # top floorplan
 $(top_dir)/floorplan.hash: $(top_dir)/synth.v $(tile_views) flow/wragby_ssa/setup.tcl \
-		flow/wragby_ssa/floorplan.tcl $(floorplan_lib) flow/lib/scan_swap.tcl constraints/wragby_ssa.func.sdc tools/tools.mk FORCE
+		flow/wragby_ssa/floorplan.tcl $(floorplan_lib) flow/lib/fixed_pins.tcl flow/wragby_ssa/pins.txt flow/lib/scan_swap.tcl constraints/wragby_ssa.func.sdc tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(top_dir)/floorplan.def: $(top_dir)/floorplan.hash

@@ -109,11 +109,12 @@ handoff-check:
 
 # outline and pins against release 1.2's
 # Release 1.3 fits release 1.2's slot, so each level's outline, pin names, pin shapes and pin layers must equal
-# those listed from 1.2's hand-off LEF in tests/cases/. Obstructions may differ and are reported.
+# those of 1.2's hand-off LEF, which flow/LEVEL/pins.txt lists and the floorplan places. Obstructions may
+# differ and are reported.
 handoff-pins:
 	@failed=""; \
 	for level in $(HANDOFF_LEVELS); do \
-		python3 scripts/lef_pins.py $(HANDOFF_DIR)/$$level/$$level.lef --compare tests/cases/$${level}_release_1.2.pins \
+		python3 scripts/lef_pins.py $(HANDOFF_DIR)/$$level/$$level.lef --compare flow/$$level/pins.txt \
 			|| failed="$$failed $$level"; \
 	done; \
 	[ -z "$$failed" ] || { echo "handoff-pins: FAIL ($${failed# })"; exit 1; }

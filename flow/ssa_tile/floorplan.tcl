@@ -24,7 +24,7 @@ source tools/hooks/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place the pins
-source flow/lib/edge_pins.tcl
+source flow/lib/fixed_pins.tcl
 
 # insert taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -24,12 +24,9 @@ set tap_distance 25
 
 # pins on the north edge, west to east
 # Window and accumulator strobes face the activation feeder, the control pins sit near the middle, then the
-# weight block and the drain port. Each group keeps its bits in order.
-set pin_groups [list \
-    window  {window_valid window_swap accum_clear accum_pixel[*] window_data0[*] window_data1[*]} \
-    control {rst_n scan_en test_mode scan_in[*] clk scan_out[*]} \
-    weight  {weight_valid weight_pe[*] weight_block[*]} \
-    drain   {drain_valid drain_pixel[*] drain_result_valid drain_result[*]}]
+# weight block and the drain port. Each group keeps its bits in order. The places are frozen with the
+# outline and listed in pins.txt.
+set pin_file flow/ssa_tile/pins.txt
 
 # power grid
 set strap_width 0.12

@@ -17,6 +17,66 @@ set eco_rounds 8
 set eco_setup_margin 20
 set eco_hold_margin 15
 
+# trim the mean clock arrival
+# The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops (338.6 ps at
+# SS in run 017). The clock stage sets it on estimated wires, which read 24 ps later than extraction in run
+# 023, so it is trimmed here on the extracted tree to within mean_arrival_tolerance (ps): the trunk levels
+# below the clk port step from SLVT to LVT to RVT, from the deepest level up, to bring the mean later, and
+# back to bring it earlier. Footprint and pins are the same, so no wire moves.
+proc trunk_levels {count} {
+    set levels {}
+    set nets [list [[$::block findBTerm clk] getNet]]
+    for {set level 1} {$level <= $count} {incr level} {
+        set buffers {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                lappend buffers $inst
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        lappend levels $buffers
+        set nets $next
+    }
+    return $levels
+}
+proc set_level_flavour {buffers suffix} {
+    foreach inst $buffers {
+        set name [[$inst getMaster] getName]
+        regsub {_75t_(L|R|SL)$} $name "_75t_$suffix" name
+        $inst swapMaster [$::db findMaster $name]
+    }
+}
+set levels [trunk_levels $clock_trunk_trim_levels]
+set flavours [lmap buffers $levels { expr {[string match *_SL [[lindex $buffers 0] getMaster]] ? "SL" : "L"} }]
+set trims {}
+for {set step 0} {$step < 2 * [llength $levels]} {incr step} {
+    set mean [mean_clock_arrival clk ss]
+    set offset [expr {$mean - $release_12_mean_arrival}]
+    if {abs($offset) <= $mean_arrival_tolerance} break
+    set changed 0
+    if {$offset < 0} {
+        for {set index [expr {[llength $levels] - 1}]} {$index >= 0} {incr index -1} {
+            set next [dict get {SL L L R R R} [lindex $flavours $index]]
+            if {$next ne [lindex $flavours $index]} { set changed 1; break }
+        }
+    } else {
+        for {set index 0} {$index < [llength $levels]} {incr index} {
+            set next [dict get {R L L SL SL SL} [lindex $flavours $index]]
+            if {$next ne [lindex $flavours $index]} { set changed 1; break }
+        }
+    }
+    if {!$changed} break
+    set_level_flavour [lindex $levels $index] $next
+    lset flavours $index $next
+    lappend trims [format "level %d to %s (%+.1f ps)" [expr {$index + 1}] $next $offset]
+}
+puts [format "eco: mean clock arrival %.1f ps at SS, %+.1f ps from release 1.2's, after %s" [mean_clock_arrival clk ss] \
+    [expr {[mean_clock_arrival clk ss] - $release_12_mean_arrival}] [expr {[llength $trims] ? [join $trims {, }] : "no trim"}]]
+
 # report the stream inputs before repair
 # Their registers' clock arrival was set in the clock stage, and their hold is first repaired here, on
 # extracted wires (late_hold_ports in setup.tcl).

@@ -127,48 +127,11 @@ foreach inst $banks {
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation [expr {$set ? "R0" : "MY"}]
 }
 
-# order the pin groups by bit
-proc ordered_ports {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set found [lmap port [get_ports $pattern] { get_full_name $port }]
-        if {![llength $found]} { error "no port matches $pattern" }
-        lappend names {*}[lsort -dictionary $found]
-    }
-    return $names
-}
-set pin_pitch [expr {2 * 0.064 * 1.25}]
-
-# place the streams on the north edge over the band
-set north_count 0
-foreach {group patterns} $north_groups {
-    set names($group) [ordered_ports $patterns]
-    incr north_count [llength $names($group)]
-}
-set start [expr {$die_middle - $north_count * $pin_pitch / 2}]
-foreach {group patterns} $north_groups {
-    set end [expr {$start + [llength $names($group)] * $pin_pitch}]
-    set_io_pin_constraint -pin_names $names($group) -region [format "top:%.3f-%.3f" $start $end]
-    set_io_pin_constraint -pin_names $names($group) -group -order
-    set start $end
-}
-
-# put the fabric west of clk, and clocks, resets and scan east of it
-set west [ordered_ports $south_west]
-set east [ordered_ports $south_east]
-set_io_pin_constraint -pin_names $west -region [format "bottom:%.3f-%.3f" \
-    [expr {$die_middle - 1 - [llength $west] * $pin_pitch}] [expr {$die_middle - 1}]]
-set_io_pin_constraint -pin_names $west -group -order
-set_io_pin_constraint -pin_names $east -region [format "bottom:%.3f-%.3f" \
-    [expr {$die_middle + 1}] [expr {$die_middle + 1 + [llength $east] * $pin_pitch}]]
-set_io_pin_constraint -pin_names $east -group -order
-place_pins -hor_layers M6 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
-
-# fix clk at the middle of the south edge
-# It rises through the channel between the middle tiles of the south row to the band.
-# The pin is one track wide, since M7 takes only the widths of its width table (0.032, 0.16 um and up).
-place_pin -pin_name clk -layer M7 -location [list [snap_x $die_middle] 0] -pin_size {0.032 0.512} \
-    -force_to_die_boundary -placed_status
+# place the pins
+# The streams stand on the north edge over the band, in the order weight, activation, result. The fabric port
+# is west of clk on the south edge, and clocks, resets and scan east of it. clk is at the middle of the
+# south edge and rises through the channel between the middle tiles of the south row to the band.
+source flow/lib/fixed_pins.tcl
 
 # insert taps
 # The row pieces left in the plain channels hold no cells, so they go again with their taps and endcaps.

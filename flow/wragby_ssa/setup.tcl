@@ -30,13 +30,7 @@ set tap_distance 25
 # pins
 # Streams face the L2 slice on the north edge above the middle of the band; the fabric, clocks, resets and
 # scan ports use the south edge, with clk at its middle.
-set north_groups [list \
-    weight     {weight_valid weight_ready weight_data[*]} \
-    activation {activation_valid activation_ready activation_data[*]} \
-    result     {result_valid result_ready result_data[*]}]
-set south_west {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]
-                ahb_hrdata[*] ahb_hreadyout ahb_hresp}
-set south_east {hclk hresetn rst_n scan_en test_mode scan_in[*] scan_out[*]}
+set pin_file flow/wragby_ssa/pins.txt
 
 # power grid
 # Supply bumps stand on a 21.6 um grid over the M9 straps, each column of bumps on one net, VDD and VSS in
@@ -94,6 +88,13 @@ set route_adjustment 0.25
 # on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
 # and buffers put in on them had to be taken back.
 set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
+
+# mean clock arrival
+# The timing ECO trims the first trunk levels of the clk tree to hold the mean arrival at the top's flip-flops
+# within the tolerance of release 1.2's, in ps at SS.
+set release_12_mean_arrival 338.6
+set mean_arrival_tolerance 5
+set clock_trunk_trim_levels 4
 
 # stream clock gates
 # The clock stage sets their registers' mean arrival to the top's mean within the tolerance, in ps.
