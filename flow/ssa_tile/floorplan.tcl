@@ -23,6 +23,8 @@ source $platform/openRoad/make_tracks.tcl
 source tools/hooks/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set die [$block getDieArea]
+
 # place the pins
 source flow/lib/fixed_pins.tcl
 
