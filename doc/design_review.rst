@@ -256,10 +256,60 @@ These findings came from the review of release 1.1 (runs 017 and 018). Release 1
    * - E3
      - The stream inputs' hold buffers are still put in on estimates (D3), and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage.
      - medium
-     - Open. Both belong to the clock stage, and release 1.2 keeps release 1.1's base layers, so they wait for the next release that rebuilds the layout. The README lists them.
-     - none yet
+     - Fixed in release 1.3. The clock stage sets each stream gate's arrival by measurement once the tree stands, and leaves the stream inputs out of hold repair before routing. The timing ECO repairs their hold on extracted wires and swaps no clock buffer.
+     - ``flow/wragby_ssa/clock.tcl`` and ``eco.tcl``, runs 022 and 023, the stream port figures of ``make flat-timing``
    * - E4
      - The README's paragraph on the hand-off views is long.
      - low
      - The README keeps one line on the hand-off, and the detail is in ``doc/integration.rst`` and the run records.
      - the README
+
+Review of the release 1.3 plan
+------------------------------
+
+These findings came from the review of the plan for the 1.5 GHz part, and F1 and F2 from release 1.2's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tile's core was sized from its synthesized cell area and the top's die from the tile, so a new synthesis at 666 ps moves both outlines and either fails the die-area goal or moves the pins.
+     - high
+     - Fixed. The floorplan scripts hold the frozen outlines as figures (a tile core of 1,584 sites by 238 rows, a die of 408.132 x 255.420 um), and the start utilization is measured in that core: 68.18% after synthesis at 666 ps, within the floorplan check's point of 68%.
+     - ``make ci-floorplan`` in CI, and ``make handoff-pins``, which compares both LEFs with release 1.2's outline and pins
+   * - S2
+     - A level that misses 666 ps after three attempts, with the SDC still at 666 ps, passes its period goal and fails setup unlisted, so the release run fails.
+     - medium
+     - A level that misses is timed at the shortest period that its best routed database meets, in its SDC, design file and every bound derived from the period. The 0.666 goal stays, so the goal is the one open row.
+     - the release run's verdict
+   * - S3
+     - Copying the locked bench in alone fails the top's bench on the ID version and byte reads, and the functional ECO's patch step then fails on a bench that already holds its change.
+     - medium
+     - One landing brought in the lock, the RTL patch, the patched bench's run list and the removal of the functional ECO from CI and ``make signoff``.
+     - ``.ci/run`` on that landing (1a81ba5, 773 s)
+   * - S4
+     - An RTL timing fix can leave a mutant that the locked bench cannot catch, and a level under a mutant bar cannot pass the release run.
+     - medium
+     - Each RTL change landed alone with the top's bench, coverage and mutant runs. None left a new survivor; the only survivor is E2's.
+     - the runs named in each RTL commit (runs 022 and 023)
+   * - S5
+     - A new tree with the stream arrival set in the clock stage can move the mean clock arrival at the top's port registers, to which the L2 slice and the router balance, by 15 ps, and sign-off does not see it.
+     - medium
+     - The first two trunk levels take SLVT, which brought the routed mean from 354.1 ps back within 10 ps of release 1.2's 338.6 ps at SS. ``make flat-timing`` fails when the mean moves more than 10 ps from 338.6 ps at SS or 205.7 ps at FF, and :doc:`integration` says that release 1.3's SDC replaces release 1.2's whole.
+     - ``make flat-timing``
+   * - F1
+     - After release 1.2's ECO the free spares around the AHB-Lite slave reached 60.4 to 62.5 um, over the 50 um of the spares as placed.
+     - low
+     - Release 1.3 places every spare afresh and free. ``make layout-figures`` reports the reach over the slave's region beside the whole level's.
+     - ``make layout-figures``
+   * - F2
+     - The interface gave no read value for ``COMMAND``, and the bench assumed zero.
+     - low
+     - :doc:`interface` states that a read of ``COMMAND`` returns zero with OKAY, as the RTL does.
+     - the top bench's ``+test=narrow_reads``
