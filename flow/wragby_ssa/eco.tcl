@@ -90,52 +90,6 @@ foreach port [get_ports $late_hold_ports] {
 }
 puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f ps" $stream_setup $stream_hold]
 
-# repair the stream inputs' hold
-# The routed repair below takes back any round that loses setup anywhere, and with the stream inputs' hold
-# in it every round was taken back (run 023), so their hold is mended here first. Each stream input register
-# whose hold at FF falls short of stream_hold_margin (ps) gets a chain of stream_hold_buffer cells at its
-# input, one for each stream_hold_step (ps) short, where its setup at SS leaves stream_hold_cost (ps) for
-# each. Only the new cells are legalized and only the split nets are routed again.
-set hold_chains {}
-foreach port [get_ports $late_hold_ports] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        if {![regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} continue
-        set short [expr {$stream_hold_margin - [get_property $pin slack_min]}]
-        if {$short <= 0} continue
-        set count [expr {int(ceil($short / $stream_hold_step))}]
-        set room [expr {int(([get_property $pin slack_max] - $eco_setup_margin) / $stream_hold_cost)}]
-        set count [expr {min($count, $room)}]
-        if {$count > 0} { lappend hold_chains [list [get_full_name $pin] $count] }
-    }
-}
-puts "eco: [llength $hold_chains] stream input registers short of hold take [tcl::mathop::+ 0 {*}[lmap chain $hold_chains { lindex $chain 1 }]] buffers"
-if {[llength $hold_chains]} {
-    set fixed {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend fixed $inst }
-    }
-    global_route -start_incremental
-    foreach chain $hold_chains {
-        lassign $chain name count
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $stream_hold_buffer -load_pins [get_pins $name] \
-                -buffer_name stream_hold -net_name stream_hold
-        }
-    }
-    detailed_placement
-    foreach inst $fixed { $inst setPlacementStatus PLACED }
-    foreach inst [$block getInsts] {
-        if {![string match stream_hold* [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -verbose 0
-    source tools/hooks/extract.tcl
-}
-
 # repair the last misses on extracted wires
 source tools/hooks/routed_repair.tcl
 

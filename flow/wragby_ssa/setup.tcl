@@ -88,10 +88,6 @@ set route_adjustment 0.25
 # on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
 # and buffers put in on them had to be taken back.
 set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
-set stream_hold_margin 12
-set stream_hold_buffer BUFx2_ASAP7_75t_L
-set stream_hold_step 9
-set stream_hold_cost 25
 
 # mean clock arrival
 # The timing ECO trims the first trunk levels of the clk tree to hold the mean arrival at the top's flip-flops
