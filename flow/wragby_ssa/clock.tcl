@@ -152,7 +152,8 @@ global_connect
 # builds of this floorplan their mean arrival at SS lay from 45 ps before to 43 ps after the mean over the
 # top's flip-flops (run 022). Their inputs then missed setup or hold, and their outputs setup. Each gate is
 # moved here until its registers' mean late arrival lies within stream_arrival_tolerance (ps) of the mean
-# late arrival of the top's flip-flops. A gate more than stream_fine_range (ps) early gets a delay buffer on
+# late arrival of the top's flip-flops, or of its aim in stream_arrival_targets. A gate more than
+# stream_fine_range (ps) early gets a delay buffer on
 # its clock pin, and one as late is hung on the net that feeds its clock driver, one level up the tree, each
 # about 30 ps. Nearer than that, the buffers between the gate and its registers take the SLVT cell (earlier)
 # or the RVT cell (later) of the same size.
@@ -193,10 +194,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 dict for {gate members} $stream_gates {
     lassign $members pins buffers
+    set target [expr {[dict exists $stream_arrival_targets $gate] ? [dict get $stream_arrival_targets $gate] : 0.0}]
     set moves {}
     set flavour L
     for {set round 0} {$round < 6} {incr round} {
-        set offset [expr {[late_mean $pins] - [late_mean $top_clock_pins]}]
+        set offset [expr {[late_mean $pins] - [late_mean $top_clock_pins] - $target}]
         if {abs($offset) <= $stream_arrival_tolerance} break
         set clock_pin [[$block findInst $gate] findITerm CLK]
         if {$offset < -$stream_fine_range || ($offset < 0 && $flavour eq "R")} {
@@ -219,8 +221,8 @@ dict for {gate members} $stream_gates {
         set_flavour $buffers $flavour
         estimate_parasitics -placement
     }
-    puts [format "clock: %s, %d registers, %+.1f ps from the mean after %s" $gate [llength $pins] \
-        [expr {[late_mean $pins] - [late_mean $top_clock_pins]}] [expr {[llength $moves] ? [join $moves {, }] : "no move"}]]
+    puts [format "clock: %s, %d registers, %+.1f ps from the mean (aim %+.1f) after %s" $gate [llength $pins] \
+        [expr {[late_mean $pins] - [late_mean $top_clock_pins]}] $target [expr {[llength $moves] ? [join $moves {, }] : "no move"}]]
 }
 
 # time the ports against the tree

@@ -99,6 +99,10 @@ set clock_trunk_trim_levels 4
 # stream clock gates
 # The clock stage sets their registers' mean arrival to the top's mean within the tolerance, in ps.
 set stream_gate_cells {u_act_in.u_gate.u_icg u_wt_in.u_gate.u_icg u_out.u_o_gate.u_icg}
+# The stream input registers aim 25 ps before the mean. Their inputs need hold delay at FF, which costs about
+# twice as much setup at SS, so an early capture gains setup on balance; and routing brought these branches
+# 10 to 15 ps later than the estimates that the clock stage sets them on (runs 022 and 023).
+set stream_arrival_targets {u_act_in.u_gate.u_icg -25 u_wt_in.u_gate.u_icg -25}
 set stream_arrival_tolerance 6
 set stream_fine_range 15
 set stream_delay_buffer BUFx4_ASAP7_75t_L
