@@ -5,14 +5,11 @@
 // only when this register is empty or is emptied at the edge that would take
 // the new beat, and it never stalls a beat, so no skid entry is needed and a
 // beat taken at edge n is in out_data from cycle n + 1 on. The data register's
-// clock is gated by ready alone and loads at every edge where ready is high,
-// a beat or not. By the rule above, the register holds nothing that is still
-// needed at such an edge, and without a beat out_valid falls, so what it then
-// holds is never read. The stream's valid arrives late in the cycle and
-// reaches no clock gate, since a gate fires about 80 ps before the flip-flops
-// behind it and wants its enable 50 ps ahead of that. Side information (the
-// beat's place, from the consumer) is stored with the beat. ready and out_valid
-// are cleared by the compute reset.
+// clock is gated by the take itself (valid and ready), so the stream's late
+// valid reaches one clock gate rather than the data enables, and the data hold
+// until the next beat. Side information (the beat's place, from the consumer)
+// is stored with the beat. ready and out_valid are cleared by the compute
+// reset.
 module stream_in #(
   parameter int WIDTH      = 256,
   parameter int SIDE_WIDTH = 1
@@ -56,7 +53,7 @@ module stream_in #(
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (ready_q),
+    .enable      (fire),
     .test_enable (scan_en),
     .gated_clock (data_clock)
   );

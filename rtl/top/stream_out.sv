@@ -9,14 +9,11 @@
 // the skid is empty and the output register is free goes straight to the
 // output register.
 //
-// result_ready arrives late in the cycle, so every register that it steers
-// takes its next value for both values of result_ready, and result_ready only
-// selects between the two. The output data register's clock is gated by
-// registers alone (empty, or a beat held or arriving): a clock gate fires about
-// 100 ps before the flip-flops behind it and wants its enable 50 ps ahead of
-// that, which a late result_ready cannot meet. An arriving beat is always
-// written into the skid entry that the write pointer names (free whenever a
-// beat arrives, by readout's count).
+// result_ready arrives late in the cycle, so it does not fan out to the data:
+// the output data register's clock is gated by "free" (empty or taken), and
+// an arriving beat is always written into the skid entry that the write
+// pointer names (free whenever a beat arrives, by readout's count). Only the
+// gate's enable and a few control flip-flops see result_ready.
 module stream_out (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,53 +34,16 @@ module stream_out (
   logic [1:0]   skid_count;
   logic         skid_write;
   logic         skid_read;
+  logic         output_free;
   logic         skid_occupied;
-  logic         output_load;
+  logic         push;
+  logic         pop;
   logic         output_clock;
-  logic [127:0] next_data;
-  logic [127:0] kept_data;
 
-  // next control state with the output register held or taken
-  logic         valid_held;
-  logic         valid_taken;
-  logic [1:0]   count_held;
-  logic [1:0]   count_taken;
-  logic         write_held;
-  logic         write_taken;
-  logic         read_held;
-  logic         read_taken;
-
+  assign output_free   = ~output_valid | result_ready;
   assign skid_occupied = (skid_count != 2'd0);
-
-  // A held output register frees only when it is empty
-  // A beat enters the skid only while the output register holds one, so an
-  // empty output register has an empty skid and takes an arriving beat itself.
-  always_comb begin
-    valid_held = output_valid;
-    count_held = skid_count;
-    write_held = skid_write;
-    read_held  = skid_read;
-    if (!output_valid) begin
-      valid_held = in_valid;
-    end else if (in_valid) begin
-      count_held = skid_count + 2'd1;
-      write_held = ~skid_write;
-    end
-  end
-
-  // A taken output register is free
-  always_comb begin
-    valid_taken = skid_occupied | in_valid;
-    count_taken = skid_count;
-    write_taken = skid_write;
-    read_taken  = skid_read;
-    if (skid_occupied) begin
-      count_taken = skid_count - 2'd1 + (in_valid ? 2'd1 : 2'd0);
-      read_taken  = ~skid_read;
-      if (in_valid)
-        write_taken = ~skid_write;
-    end
-  end
+  assign pop           = output_free & skid_occupied;
+  assign push          = in_valid & ~(output_free & ~skid_occupied);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,10 +52,13 @@ module stream_out (
       skid_write   <= 1'b0;
       skid_read    <= 1'b0;
     end else begin
-      output_valid <= result_ready ? valid_taken : valid_held;
-      skid_count   <= result_ready ? count_taken : count_held;
-      skid_write   <= result_ready ? write_taken : write_held;
-      skid_read    <= result_ready ? read_taken : read_held;
+      if (output_free)
+        output_valid <= skid_occupied | in_valid;
+      skid_count <= skid_count + (push ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
+      if (push)
+        skid_write <= ~skid_write;
+      if (pop)
+        skid_read <= ~skid_read;
     end
   end
 
@@ -104,21 +67,15 @@ module stream_out (
       skid[skid_write] <= in_data;
   end
 
-  // output register
-  // A held register keeps a valid beat and takes the next one when empty.
-  assign next_data   = skid_occupied ? skid[skid_read] : in_data;
-  assign kept_data   = output_valid ? output_data : next_data;
-  assign output_load = ~output_valid | skid_occupied | in_valid;
-
   clock_gate u_o_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_free),
     .test_enable (scan_en),
     .gated_clock (output_clock)
   );
 
   always_ff @(posedge output_clock)
-    output_data <= result_ready ? next_data : kept_data;
+    output_data <= skid_occupied ? skid[skid_read] : in_data;
 
   assign count        = output_valid + skid_count;
   assign result_valid = output_valid;
