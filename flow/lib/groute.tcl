@@ -22,12 +22,9 @@ puts [format "groute: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # repair setup and hold on the routes
-# Inputs named in late_hold_ports get their hold repair in the timing ECO alone.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-if {[info exists late_hold_ports]} { set_false_path -hold -from [get_ports $late_hold_ports] }
 repair_timing -hold -hold_margin $hold_margin
-if {[info exists late_hold_ports]} { unset_path_exceptions -hold -from [get_ports $late_hold_ports] }
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt

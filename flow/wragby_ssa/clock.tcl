@@ -147,84 +147,6 @@ foreach entry $sram_pins {
 }
 global_connect
 
-# set the stream registers' clock arrival
-# Each stream's registers hang below one clock gate, which the tree builder balances only coarsely: in three
-# builds of this floorplan their mean arrival at SS lay from 45 ps before to 43 ps after the mean over the
-# top's flip-flops (run 022). Their inputs then missed setup or hold, and their outputs setup. Each gate is
-# moved here until its registers' mean late arrival lies within stream_arrival_tolerance (ps) of the mean
-# late arrival of the top's flip-flops, or of its aim in stream_arrival_targets. A gate more than
-# stream_fine_range (ps) early gets a delay buffer on
-# its clock pin, and one as late is hung on the net that feeds its clock driver, one level up the tree, each
-# about 30 ps. Nearer than that, the buffers between the gate and its registers take the SLVT cell (earlier)
-# or the RVT cell (later) of the same size.
-proc late_mean {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    expr {$sum / [llength $pins]}
-}
-proc set_flavour {buffers suffix} {
-    foreach inst $buffers {
-        set name [[$inst getMaster] getName]
-        regsub {_75t_(L|R|SL)$} $name "_75t_$suffix" name
-        set master [$::db findMaster $name]
-        if {$master eq "NULL"} { error "clock: no $name" }
-        $inst swapMaster $master
-    }
-}
-set top_clock_pins {}
-foreach pin [all_registers -rise_clock clk -clock_pins -edge_triggered] {
-    if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend top_clock_pins $pin }
-}
-set stream_gates [dict create]
-foreach gate [get_cells -filter "ref_name =~ ICG*" $stream_gate_cells] {
-    set pins {}
-    set buffers {}
-    foreach pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat] {
-        if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} { lappend pins $pin }
-    }
-    foreach cell [get_cells -of_objects [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -flat]] {
-        if {[string match BUF* [get_property $cell ref_name]]} { lappend buffers [$block findInst [get_full_name $cell]] }
-    }
-    if {![llength $pins]} { error "clock: [get_full_name $gate] clocks no register" }
-    dict set stream_gates [get_full_name $gate] [list $pins [lsort -unique $buffers]]
-}
-if {![dict size $stream_gates]} { error "clock: no clock gate matches stream_gate_cells" }
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-dict for {gate members} $stream_gates {
-    lassign $members pins buffers
-    set target [expr {[dict exists $stream_arrival_targets $gate] ? [dict get $stream_arrival_targets $gate] : 0.0}]
-    set moves {}
-    set flavour L
-    for {set round 0} {$round < 6} {incr round} {
-        set offset [expr {[late_mean $pins] - [late_mean $top_clock_pins] - $target}]
-        if {abs($offset) <= $stream_arrival_tolerance} break
-        set clock_pin [[$block findInst $gate] findITerm CLK]
-        if {$offset < -$stream_fine_range || ($offset < 0 && $flavour eq "R")} {
-            insert_buffer -buffer_cell $stream_delay_buffer -load_pins [get_pins $gate/CLK] \
-                -buffer_name stream_clock_delay -net_name stream_clock_delay
-            set flavour L
-            lappend moves [format "delay (%+.1f ps)" $offset]
-        } elseif {$offset > $stream_fine_range || ($offset > 0 && $flavour eq "SL")} {
-            set driver ""
-            foreach iterm [[$clock_pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            $clock_pin disconnect
-            $clock_pin connect [[$driver findITerm A] getNet]
-            set flavour L
-            lappend moves [format "up (%+.1f ps)" $offset]
-        } else {
-            set flavour [expr {$offset > 0 ? "SL" : "R"}]
-            lappend moves [format "%s below the gate (%+.1f ps)" [dict get {SL SLVT R RVT} $flavour] $offset]
-        }
-        set_flavour $buffers $flavour
-        estimate_parasitics -placement
-    }
-    puts [format "clock: %s, %d registers, %+.1f ps from the mean (aim %+.1f) after %s" $gate [llength $pins] \
-        [expr {[late_mean $pins] - [late_mean $top_clock_pins]}] $target [expr {[llength $moves] ? [join $moves {, }] : "no move"}]]
-}
-
 # time the ports against the tree
 # The port budgets count from the mean arrival at the registers once the tree exists, so the constraints
 # are read again, on the tree's estimated wires.
@@ -235,15 +157,53 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# set the stream registers' clock arrival
+# The activation and weight registers sit one or two buffer levels below their clock gates, and the port
+# budgets count from the mean arrival over the top's flip-flops, so with the kit's LVT buffers those registers
+# were clocked up to 9 ps after the mean at FF and their inputs needed more hold delay. Every buffer between
+# such a gate and its registers takes the SLVT cell of the same size here, once the tree stands and before
+# hold is repaired. Footprint and pins are the same, so the placement does not change.
+set stream_buffers [dict create]
+set stream_registers [dict create]
+foreach port [get_ports {activation_* weight_*} -filter "direction == input"] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        set register [get_property $pin instance]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
+        set chain {}
+        while {1} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} { set chain {}; break }
+            set cell [get_property $driver instance]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                if {![string match ICG* [get_property $cell ref_name]]} { set chain {} }
+                break
+            }
+            lappend chain [get_full_name $cell]
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+        }
+        if {![llength $chain]} continue
+        dict set stream_registers [get_full_name $register] 1
+        foreach name $chain { dict set stream_buffers $name 1 }
+    }
+}
+foreach name [dict keys $stream_buffers] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
+    if {$faster eq "NULL" || $faster eq $master} continue
+    if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+        error "[$faster getName] and [$master getName] differ in size"
+    }
+    $inst swapMaster $faster
+}
+puts "clock: [dict size $stream_buffers] clock buffers below the gates of [dict size $stream_registers] stream registers take SLVT"
+
 # repair setup at SS, then hold at FF
-# Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views, the stream inputs
-# apart (late_hold_ports in setup.tcl).
-set stream_inputs [get_ports $late_hold_ports]
+# Hold is repaired on the built tree, with a margin for the routed wires and for the SRAMs' typical-only views.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-set_false_path -hold -from $stream_inputs
 repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -from $stream_inputs
 detailed_placement
 check_placement
 

@@ -78,8 +78,6 @@ puts [format "eco: mean clock arrival %.1f ps at SS, %+.1f ps from release 1.2's
     [expr {[mean_clock_arrival clk ss] - $release_12_mean_arrival}] [expr {[llength $trims] ? [join $trims {, }] : "no trim"}]]
 
 # report the stream inputs before repair
-# Their registers' clock arrival was set in the clock stage, and their hold is first repaired here, on
-# extracted wires (late_hold_ports in setup.tcl).
 set stream_hold 1e9
 set stream_setup 1e9
 foreach port [get_ports $late_hold_ports] {
@@ -89,6 +87,53 @@ foreach port [get_ports $late_hold_ports] {
     }
 }
 puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f ps" $stream_setup $stream_hold]
+
+# take back hold buffers that the stream inputs no longer need
+# Hold buffers put on a stream input at an earlier stage can outlast the clock arrival that called for them:
+# weight_data[24] kept five, with 58 ps of hold slack at FF, and missed setup at SS, which the repair below
+# does not mend, since it adds buffers and never takes them off. Where an input's register misses the setup
+# margin and its hold slack at FF leaves room, buffers are taken off from the port side, one for each
+# hold_trim_step (ps) of hold slack over the margin, and the changed nets are routed again.
+set hold_trim_step 20.0
+set trimmed {}
+set trimmed_nets {}
+foreach port [get_ports $late_hold_ports] {
+    set chain {}
+    set nets {}
+    set pin ""
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { set pin $load; break }
+        if {[string match hold* [$inst getName]]} { lappend chain $inst }
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {$pin eq "" || ![llength $chain]} continue
+    set endpoint [get_pins [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]
+    set setup [expr {[get_property $endpoint slack_max] * 1.0}]
+    set hold [expr {[get_property $endpoint slack_min] * 1.0}]
+    if {$setup >= $eco_setup_margin} continue
+    set count [expr {min([llength $chain], int(($hold - $eco_hold_margin) / $hold_trim_step))}]
+    if {$count <= 0} continue
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d of %d hold buffers taken off" [get_full_name $port] $setup $hold $count [llength $chain]]
+    lappend trimmed {*}[lmap inst [lrange $chain 0 [expr {$count - 1}]] { $inst getName }]
+    lappend trimmed_nets {*}[lmap net $nets { $net getName }]
+}
+puts "eco: [llength $trimmed] hold buffers taken off stream inputs"
+if {[llength $trimmed]} {
+    global_route -start_incremental
+    remove_buffers {*}$trimmed
+    foreach name $trimmed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+}
 
 # repair the last misses on extracted wires
 source tools/hooks/routed_repair.tcl

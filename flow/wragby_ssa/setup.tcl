@@ -84,9 +84,7 @@ set hold_margin 20
 set route_adjustment 0.25
 
 # stream inputs
-# Their registers' clock arrival is set in the clock stage, and their hold is repaired only in the timing ECO,
-# on extracted wires, since placement and global-route estimates put that arrival 7 to 20 ps off extraction
-# and buffers put in on them had to be taken back.
+# The timing ECO reports them and takes back hold buffers that they no longer need.
 set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
 
 # mean clock arrival
@@ -95,14 +93,3 @@ set late_hold_ports {activation_valid activation_data* weight_valid weight_data*
 set release_12_mean_arrival 338.6
 set mean_arrival_tolerance 5
 set clock_trunk_trim_levels 4
-
-# stream clock gates
-# The clock stage sets their registers' mean arrival to the top's mean within the tolerance, in ps.
-set stream_gate_cells {u_act_in.u_gate.u_icg u_wt_in.u_gate.u_icg u_out.u_o_gate.u_icg}
-# The stream input registers aim 25 ps before the mean. Their inputs need hold delay at FF, which costs about
-# twice as much setup at SS, so an early capture gains setup on balance; and routing brought these branches
-# 10 to 15 ps later than the estimates that the clock stage sets them on (runs 022 and 023).
-set stream_arrival_targets {u_act_in.u_gate.u_icg -25 u_wt_in.u_gate.u_icg -25}
-set stream_arrival_tolerance 6
-set stream_fine_range 15
-set stream_delay_buffer BUFx4_ASAP7_75t_L
