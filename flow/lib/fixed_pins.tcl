@@ -2,14 +2,19 @@
 
 # place each signal pin
 # pin_file lists every pin of the frozen outline with its layer and rectangle, as scripts/lef_pins.py wrote
-# them from release 1.2's abstract. Supply pins are the grid's own and are left to it.
+# them from release 1.2's abstract. Each rectangle is drawn as it stands, in database units, since a pin an
+# odd number of units tall has no centre on the grid. Supply pins are the grid's own and are left to it.
 set placed 0
 set file [open $pin_file]
 foreach line [split [read $file] \n] {
     if {![regexp {^pin (\S+) \S+ (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name use layer x0 y0 x1 y1]} continue
     if {$use in {POWER GROUND}} continue
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $pin_file is no port of $design" }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $pin setPlacementStatus PLACED
     incr placed
 }
 close $file

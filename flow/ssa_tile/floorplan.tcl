@@ -10,6 +10,7 @@ read_verilog $netlist
 link_design $design
 source flow/lib/constraints.tcl
 set db [ord::get_db]
+set tech [$db getTech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
