@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.700,
-      "target_ns": 0.700
+      "period_ns": 0.714,
+      "target_ns": 0.714
     },
     {
       "port": "hclk",

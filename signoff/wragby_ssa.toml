@@ -20,8 +20,8 @@ sdc = ["constraints/wragby_ssa.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.070]
-output_ns = [0.0, 0.070]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 

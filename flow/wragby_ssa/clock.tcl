@@ -41,35 +41,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 60
 set clock_max_slew 55
-set clock_trunk_levels 2
 set clock_tree_args {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
 source tools/hooks/clock_tree.tcl
-
-# set the mean clock arrival
-# The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops, 338.6 ps at
-# SS. The tree as built read 354.1 ps once routed (run 022), so the buffers of the first clock_trunk_levels
-# levels below the clk port take the SLVT cell of the same size, which brings every sink earlier alike.
-set trunk_nets [list [[$block findBTerm clk] getNet]]
-set trunk_buffers 0
-for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
-    set next_nets {}
-    foreach net $trunk_nets {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {![string match BUF* [$master getName]]} continue
-            set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
-            if {$faster ne "NULL" && $faster ne $master} {
-                $inst swapMaster $faster
-                incr trunk_buffers
-            }
-            lappend next_nets [[$inst findITerm Y] getNet]
-        }
-    }
-    set trunk_nets $next_nets
-}
-puts "clock: $trunk_buffers buffers of the first $clock_trunk_levels trunk levels take SLVT"
 
 # hold the spare flip-flops
 foreach inst [$block getInsts] {
@@ -157,50 +130,8 @@ source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# set the stream registers' clock arrival
-# The activation and weight registers sit one or two buffer levels below their clock gates, and the port
-# budgets count from the mean arrival over the top's flip-flops, so with the kit's LVT buffers those registers
-# were clocked up to 9 ps after the mean at FF and their inputs needed more hold delay. Every buffer between
-# such a gate and its registers takes the SLVT cell of the same size here, once the tree stands and before
-# hold is repaired. Footprint and pins are the same, so the placement does not change.
-set stream_buffers [dict create]
-set stream_registers [dict create]
-foreach port [get_ports {activation_* weight_*} -filter "direction == input"] {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        set register [get_property $pin instance]
-        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
-        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
-        set chain {}
-        while {1} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {$driver eq ""} { set chain {}; break }
-            set cell [get_property $driver instance]
-            if {![string match BUF* [get_property $cell ref_name]]} {
-                if {![string match ICG* [get_property $cell ref_name]]} { set chain {} }
-                break
-            }
-            lappend chain [get_full_name $cell]
-            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
-        }
-        if {![llength $chain]} continue
-        dict set stream_registers [get_full_name $register] 1
-        foreach name $chain { dict set stream_buffers $name 1 }
-    }
-}
-foreach name [dict keys $stream_buffers] {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
-    if {$faster eq "NULL" || $faster eq $master} continue
-    if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
-        error "[$faster getName] and [$master getName] differ in size"
-    }
-    $inst swapMaster $faster
-}
-puts "clock: [dict size $stream_buffers] clock buffers below the gates of [dict size $stream_registers] stream registers take SLVT"
-
 # repair setup at SS, then hold at FF
-# Hold is repaired on the built tree, with a margin for the routed wires and for the SRAMs' typical-only views.
+# Hold is repaired with a margin for the routed wires and for the SRAMs' typical-only views.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

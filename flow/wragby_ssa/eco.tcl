@@ -3,9 +3,9 @@
 source [file dirname [info script]]/setup.tcl
 set stage eco
 set previous route
+set open_parasitics extract
 set flow_corners {SS FF}
 set ::clock_tree_built 1
-set open_parasitics extract
 source flow/lib/open.tcl
 set_propagated_clock [all_clocks]
 
@@ -19,8 +19,9 @@ set eco_hold_margin 15
 
 # trim the mean clock arrival
 # The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops (338.6 ps at
-# SS in run 017). The clock stage sets it on estimated wires, which read 24 ps later than extraction in run
-# 023, so it is trimmed here on the extracted tree to within mean_arrival_tolerance (ps): the trunk levels
+# SS in run 017). The tree is built on estimated wires, and once routed its mean lay anywhere from 315 to
+# 354 ps over the builds of runs 022 and 023, so it is trimmed here on the extracted tree to within
+# mean_arrival_tolerance (ps): the trunk levels
 # below the clk port step from SLVT to LVT to RVT, from the deepest level up, to bring the mean later, and
 # back to bring it earlier. Footprint and pins are the same, so no wire moves.
 proc trunk_levels {count} {
@@ -77,16 +78,58 @@ for {set step 0} {$step < 2 * [llength $levels]} {incr step} {
 puts [format "eco: mean clock arrival %.1f ps at SS, %+.1f ps from release 1.2's, after %s" [mean_clock_arrival clk ss] \
     [expr {[mean_clock_arrival clk ss] - $release_12_mean_arrival}] [expr {[llength $trims] ? [join $trims {, }] : "no trim"}]]
 
-# report the stream inputs before repair
-set stream_hold 1e9
-set stream_setup 1e9
-foreach port [get_ports $late_hold_ports] {
+# bring the stream registers' gated clock forward
+# The activation input registers sit two buffer levels below their clock gate, so their clock arrives about
+# 9 ps after the top's mean at FF, and the stream inputs, whose budgets count from that mean with a minimum
+# input delay of 0, kept only 9.6 ps of hold in sign-off (run 016). Where a gate's registers keep less than
+# the hold margin and stream_guard (ps) from a stream input at FF, the buffers between the gate and its
+# registers take the SLVT cell of the same size. The footprint and pins are the same, so no wire moves. On
+# run 016's routed layout both stream gates qualified (12.1 and 17.5 ps), 31 buffers were swapped, and a
+# sign-off timing run of the result read hold +13.9 ps at FF and setup +15.7 ps at SS.
+set stream_guard 5.0
+set gate_hold [dict create]
+set gate_buffers [dict create]
+foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        set stream_hold [expr {min($stream_hold, [get_property $pin slack_min])}]
-        set stream_setup [expr {min($stream_setup, [get_property $pin slack_max])}]
+        set register [get_property $pin instance]
+        if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} continue
+        set net [get_nets -of_objects [get_pins [get_full_name $register]/CLK]]
+        set chain {}
+        set gate ""
+        while {1} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} break
+            set cell [get_property $driver instance]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                if {[string match ICG* [get_property $cell ref_name]]} { set gate [get_full_name $cell] }
+                break
+            }
+            lappend chain [get_full_name $cell]
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+        }
+        if {$gate eq "" || ![llength $chain]} continue
+        set slack [expr {[get_property $pin slack_min] * 1.0}]
+        if {![dict exists $gate_hold $gate] || $slack < [dict get $gate_hold $gate]} { dict set gate_hold $gate $slack }
+        foreach name $chain { dict set gate_buffers $gate $name 1 }
     }
 }
-puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f ps" $stream_setup $stream_hold]
+set swapped 0
+dict for {gate slack} $gate_hold {
+    if {$slack >= $eco_hold_margin + $stream_guard} continue
+    foreach name [dict keys [dict get $gate_buffers $gate]] {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set faster [$db findMaster [string map {_75t_L _75t_SL} [$master getName]]]
+        if {$faster eq "NULL" || $faster eq $master} continue
+        if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+            error "[$faster getName] and [$master getName] differ in size"
+        }
+        $inst swapMaster $faster
+        incr swapped
+    }
+    puts [format "eco: %s leaves %.1f ps of stream hold at FF, its buffers take SLVT" $gate $slack]
+}
+puts "eco: $swapped clock buffers below stream register gates take SLVT"
 
 # take back hold buffers that the stream inputs no longer need
 # Hold buffers put on a stream input at an earlier stage can outlast the clock arrival that called for them:
@@ -97,7 +140,7 @@ puts [format "eco: stream inputs before repair, setup WNS %.1f ps, hold WNS %.1f
 set hold_trim_step 20.0
 set trimmed {}
 set trimmed_nets {}
-foreach port [get_ports $late_hold_ports] {
+foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
     set chain {}
     set nets {}
     set pin ""

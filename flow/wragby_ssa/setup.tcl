@@ -83,10 +83,6 @@ set setup_margin 15
 set hold_margin 20
 set route_adjustment 0.25
 
-# stream inputs
-# The timing ECO reports them and takes back hold buffers that they no longer need.
-set late_hold_ports {activation_valid activation_data* weight_valid weight_data* result_ready}
-
 # mean clock arrival
 # The timing ECO trims the first trunk levels of the clk tree to hold the mean arrival at the top's flip-flops
 # within the tolerance of release 1.2's, in ps at SS.
