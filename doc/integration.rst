@@ -42,7 +42,7 @@ Your cluster grid must meet the M9 straps with its supply bumps. Sign-off feeds 
 Clocks
 ------
 
-``clk`` clocks the streams, the tiles and the SRAMs, at 700 ps in release 1.3 (714 ps in release 1.2, section *Release 1.3*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
+``clk`` clocks the streams, the tiles and the SRAMs, at 714 ps in releases 1.2 and 1.3 (section *Release 1.3*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
 
 The L2 slice and the router balance their clocks to the macro's insertion delay, from the ``clk`` pin to the registers behind the ports. The spread of those registers' arrivals is the skew that you must allow for on the stream paths. Both come from ``make handoff``, which measures the rising arrival at every flip-flop of the top, midway between early and late, on the sign-off parasitics and with no driver outside the pin (``flow/lib/handoff_timing.tcl``, files ``wragby_ssa_clock_ss.txt``, ``_tt`` and ``_ff``).
 
@@ -68,11 +68,11 @@ Ports                                      Clock         Budget outside the macr
 ``result_ready``
 ``activation_ready``, ``weight_ready``,    ``clk``       outputs needed 333 ps before the edge
 ``result_valid``, ``result_data``
-``scan_in[0]`` to ``[7]``, ``scan_en``,    ``clk``       70 ps each way
+``scan_in[0]`` to ``[7]``, ``scan_en``,    ``clk``       71 ps each way
 ``test_mode``, ``scan_out[0]`` to ``[7]``
 ``ahb_*``, ``hresetn``                     ``hclk``      690 ps each way
 ``scan_in[8]``, ``scan_out[8]``            ``hclk``      125 ps each way
-``rst_n``                                  none          asynchronous, at most 700 ps to its synchronizers
+``rst_n``                                  none          asynchronous, at most 714 ps to its synchronizers
 =========================================  ============  =================================================
 
 In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS, TT and FF at once on the sign-off parasitics, which the SDC names (``-reference_pin``) for every corner. Sign-off picks a register at each corner; in release 1.1 (run 017) the hand-off SDC's register lies within 0.2 ps of the mean at SS and at FF. The tiles' flip-flops don't count: sign-off of the top sees the tiles as blocks, and ``make flat-timing`` names the top's own register in its flat netlist.
@@ -121,7 +121,7 @@ To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one
 ======  ==============  =====  ==========================================================================
 Corner  Compared        Bound  Reason
 ======  ==============  =====  ==========================================================================
-SS      setup and hold  10 ps  1.4% of the 700 ps period and below the 25 ps setup uncertainty, while a
+SS      setup and hold  10 ps  1.4% of the 714 ps period and below the 25 ps setup uncertainty, while a
                                driver counted into the arcs (25 ps) or a view of another corner lies well
                                outside it
 FF      hold            6 ps   the SS bound scaled by the fast corner's delays (the top's clock insertion

@@ -14,7 +14,7 @@ Clocks, resets and test
 ==================  =====  =====  ===========================================================
 Port                Dir    Width  Description
 ==================  =====  =====  ===========================================================
-``clk``             in     1      compute clock, 700 ps (714 ps in release 1.2)
+``clk``             in     1      compute clock, 714 ps, as in release 1.2
 ``rst_n``           in     1      compute-domain reset, active low
 ``hclk``            in     1      fabric clock, 1250 ps, asynchronous to ``clk``
 ``hresetn``         in     1      fabric-domain reset, active low
@@ -101,7 +101,7 @@ Offset  Name          Access  Fields
 
 A read of ``COMMAND`` returns zero with OKAY and no wait state, at every size that a read may have, and has no other effect.
 
-``ID`` names the register map, not the speed grade. Releases 1.2 and 1.3 both read version 0x02, since they have the same registers and behaviour at every port. The two releases differ only in the clock period that they are timed for (:doc:`specification`, section "Port budgets").
+``ID`` names the register map, not the speed grade. Releases 1.2 and 1.3 both read version 0x02, since they have the same registers and behaviour at every port. A part's speed grade is given by its documents, not by a register (:doc:`specification`, section "Port budgets").
 
 ``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. A layer counts as done, and leaves ``queued``, in the cycle in which its last pass ends, so up to 22 cycles before the last result beat of its last output tile is offered. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
 
