@@ -256,8 +256,8 @@ These findings came from the review of release 1.1 (runs 017 and 018). Release 1
    * - E3
      - The stream inputs' hold buffers are still put in on estimates (D3), and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage.
      - medium
-     - Fixed in release 1.3. The clock stage sets each stream gate's arrival by measurement once the tree stands, and leaves the stream inputs out of hold repair before routing. The timing ECO repairs their hold on extracted wires and swaps no clock buffer.
-     - ``flow/wragby_ssa/clock.tcl`` and ``eco.tcl``, runs 022 and 023, the stream port figures of ``make flat-timing``
+     - Open. Release 1.3 tried both: the clock stage set each stream gate's arrival by measurement after the tree, and the stream inputs' hold was repaired only on extracted wires, at FF alone, by buffer chains, or in the routed repair. None converged: the gates' arrival moved 10 to 15 ps between estimates and extraction, and every way of adding the hold delay after routing cost more setup than the inputs had. Release 1.3 keeps release 1.2's method, hold repaired in the clock stage on the built tree and the SLVT swap in the ECO.
+     - runs 022 and 023, the stream port figures of ``make flat-timing``
    * - E4
      - The README's paragraph on the hand-off views is long.
      - low
@@ -286,8 +286,8 @@ These findings came from the review of the plan for the 1.5 GHz part, and F1 and
    * - S2
      - A level that misses 666 ps after three attempts, with the SDC still at 666 ps, passes its period goal and fails setup unlisted, so the release run fails.
      - medium
-     - A level that misses is timed at the shortest period that its best routed database meets, in its SDC, design file and every bound derived from the period. The 0.666 goal stays, so the goal is the one open row.
-     - the release run's verdict
+     - A level that misses is given another period in its SDC, design file and every bound derived from the period, and the 0.666 goal stays as the one open row. The tile meets 666 ps. The top's routed layouts met 699 to 721 ps, so it is timed at 714 ps, the longest period that the specification allows.
+     - the sign-off verdicts of run 023, and ``signoff/pending``
    * - S3
      - Copying the locked bench in alone fails the top's bench on the ID version and byte reads, and the functional ECO's patch step then fails on a bench that already holds its change.
      - medium
@@ -296,12 +296,12 @@ These findings came from the review of the plan for the 1.5 GHz part, and F1 and
    * - S4
      - An RTL timing fix can leave a mutant that the locked bench cannot catch, and a level under a mutant bar cannot pass the release run.
      - medium
-     - Each RTL change landed alone with the top's bench, coverage and mutant runs. None left a new survivor; the only survivor is E2's.
-     - the runs named in each RTL commit (runs 022 and 023)
+     - Each RTL change was committed alone with the top's bench, coverage and mutant runs, and none left a new survivor; the only survivor is E2's. None improved the top either, so the stream registers went back to release 1.2's RTL.
+     - the runs named in each RTL commit (run 022)
    * - S5
      - A new tree with the stream arrival set in the clock stage can move the mean clock arrival at the top's port registers, to which the L2 slice and the router balance, by 15 ps, and sign-off does not see it.
      - medium
-     - The first two trunk levels take SLVT, which brought the routed mean from 354.1 ps back within 10 ps of release 1.2's 338.6 ps at SS. ``make flat-timing`` fails when the mean moves more than 10 ps from 338.6 ps at SS or 205.7 ps at FF, and :doc:`integration` says that release 1.3's SDC replaces release 1.2's whole.
+     - The timing ECO trims the Vt of the first four trunk levels on the extracted tree until the mean lies within 5 ps of release 1.2's 338.6 ps at SS; routed means had ranged from 315 to 354 ps before. ``make flat-timing`` fails when the mean moves more than 10 ps from 338.6 ps at SS or 205.7 ps at FF, and :doc:`integration` says that release 1.3's SDC replaces release 1.2's whole.
      - ``make flat-timing``
    * - F1
      - After release 1.2's ECO the free spares around the AHB-Lite slave reached 60.4 to 62.5 um, over the 50 um of the spares as placed.
