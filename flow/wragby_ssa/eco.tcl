@@ -18,12 +18,17 @@ set eco_setup_margin 20
 set eco_hold_margin 15
 
 # trim the mean clock arrival
-# The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops (338.6 ps at
-# SS in run 017). The tree is built on estimated wires, and once routed its mean lay anywhere from 315 to
-# 354 ps over the builds of runs 022 and 023, so it is trimmed here on the extracted tree to within
-# mean_arrival_tolerance (ps): the trunk levels
-# below the clk port step from SLVT to LVT to RVT, from the deepest level up, to bring the mean later, and
-# back to bring it earlier. Footprint and pins are the same, so no wire moves.
+# The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops, 338.6 ps at
+# SS and 205.7 ps at FF (run 017). The tree is built on estimated wires, and once routed its mean lay anywhere
+# from 315 to 354 ps at SS over the builds of runs 022 and 023, so it is trimmed here on the extracted tree,
+# at both corners. While both corners are early by more than half of what a buffer at the root adds, a
+# BUFx12f goes in ahead of the root buffer, since it shifts both corners as the rest of the tree does. The
+# trunk's first levels then change Vt one step at a time (SLVT, LVT, RVT), each step chosen to bring the
+# larger of the two offsets down and kept only if it does, until it is within mean_arrival_tolerance (ps). An RVT trunk alone had
+# brought SS to 337.1 ps and left FF at 190.7 ps, since RVT slows SS more than FF. The FF mean of release 1.2
+# and the root buffer's delay at SS (ps) are set here; the SS mean and the tolerance in setup.tcl.
+set release_12_mean_arrival_ff 205.7
+set root_delay_step 30
 proc trunk_levels {count} {
     set levels {}
     set nets [list [[$::block findBTerm clk] getNet]]
@@ -51,32 +56,77 @@ proc set_level_flavour {buffers suffix} {
         $inst swapMaster [$::db findMaster $name]
     }
 }
-set levels [trunk_levels $clock_trunk_trim_levels]
-set flavours [lmap buffers $levels { expr {[string match *_SL [[lindex $buffers 0] getMaster]] ? "SL" : "L"} }]
+proc mean_offsets {} {
+    list [expr {[mean_clock_arrival clk ss] - $::release_12_mean_arrival}] \
+        [expr {[mean_clock_arrival clk ff] - $::release_12_mean_arrival_ff}]
+}
+proc worst_offset {offsets} { expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))} }
 set trims {}
-for {set step 0} {$step < 2 * [llength $levels]} {incr step} {
-    set mean [mean_clock_arrival clk ss]
-    set offset [expr {$mean - $release_12_mean_arrival}]
-    if {abs($offset) <= $mean_arrival_tolerance} break
-    set changed 0
-    if {$offset < 0} {
-        for {set index [expr {[llength $levels] - 1}]} {$index >= 0} {incr index -1} {
-            set next [dict get {SL L L R R R} [lindex $flavours $index]]
-            if {$next ne [lindex $flavours $index]} { set changed 1; break }
-        }
-    } else {
-        for {set index 0} {$index < [llength $levels]} {incr index} {
-            set next [dict get {R L L SL SL SL} [lindex $flavours $index]]
-            if {$next ne [lindex $flavours $index]} { set changed 1; break }
+
+# add root delay while both corners are early
+set clock_net [[$block findBTerm clk] getNet]
+for {set round 0} {$round < 2} {incr round} {
+    lassign [mean_offsets] early_ss early_ff
+    if {$early_ss > -$root_delay_step / 2 || $early_ff > -$root_delay_step / 4} break
+    set root [lindex [trunk_levels 1] 0 0]
+    set locked {}
+    lassign [$root getLocation] x y
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
+    }
+    global_route -start_incremental
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$clock_net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_root_delay \
+        -net_name clock_root_delay
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst [$block getInsts] {
+        if {![string match clock_root_delay* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
-    if {!$changed} break
-    set_level_flavour [lindex $levels $index] $next
-    lset flavours $index $next
-    lappend trims [format "level %d to %s (%+.1f ps)" [expr {$index + 1}] $next $offset]
+    global_route -end_incremental
+    detailed_route -verbose 0
+    source tools/hooks/extract.tcl
+    lappend trims [format "a root buffer (%+.1f, %+.1f ps)" $early_ss $early_ff]
 }
-puts [format "eco: mean clock arrival %.1f ps at SS, %+.1f ps from release 1.2's, after %s" [mean_clock_arrival clk ss] \
-    [expr {[mean_clock_arrival clk ss] - $release_12_mean_arrival}] [expr {[llength $trims] ? [join $trims {, }] : "no trim"}]]
+
+# step the trunk's Vt
+# A step is kept only if the offsets measured after it are smaller than before.
+set levels [trunk_levels $clock_trunk_trim_levels]
+for {set step 0} {$step < 4} {incr step} {
+    set offsets [mean_offsets]
+    set start_worst [worst_offset $offsets]
+    if {$start_worst <= $mean_arrival_tolerance} break
+    set best ""
+    set best_worst $start_worst
+    for {set index 0} {$index < [llength $levels]} {incr index} {
+        set buffers [lindex $levels $index]
+        set masters [lmap inst $buffers { [$inst getMaster] getName }]
+        set current [expr {[string match *_SL [lindex $masters 0]] ? "SL" : [string match *_R [lindex $masters 0]] ? "R" : "L"}]
+        foreach next [dict get {SL {L} L {SL R} R {L}} $current] {
+            set_level_flavour $buffers $next
+            set worst [worst_offset [mean_offsets]]
+            foreach inst $buffers master $masters { $inst swapMaster [$db findMaster $master] }
+            if {$worst < $best_worst - 0.5} { set best [list $index $next]; set best_worst $worst }
+        }
+    }
+    if {$best eq ""} break
+    lassign $best index next
+    set buffers [lindex $levels $index]
+    set masters [lmap inst $buffers { [$inst getMaster] getName }]
+    set_level_flavour $buffers $next
+    if {[worst_offset [mean_offsets]] >= $start_worst} {
+        foreach inst $buffers master $masters { $inst swapMaster [$db findMaster $master] }
+        break
+    }
+    lappend trims [format "level %d to %s (%+.1f, %+.1f ps)" [expr {$index + 1}] $next {*}$offsets]
+}
+lassign [mean_offsets] offset_ss offset_ff
+puts [format "eco: mean clock arrival %+.1f ps at SS and %+.1f ps at FF from release 1.2's, after %s" $offset_ss $offset_ff \
+    [expr {[llength $trims] ? [join $trims {, }] : "no trim"}]]
 
 # bring the stream registers' gated clock forward
 # The activation input registers sit two buffer levels below their clock gate, so their clock arrives about
