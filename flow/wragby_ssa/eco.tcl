@@ -21,14 +21,15 @@ set eco_hold_margin 15
 # The L2 slice and the router are balanced to release 1.2's mean arrival at the top's flip-flops, 338.6 ps at
 # SS and 205.7 ps at FF (run 017). The tree is built on estimated wires, and once routed its mean lay anywhere
 # from 315 to 354 ps at SS over the builds of runs 022 and 023, so it is trimmed here on the extracted tree,
-# at both corners. While both corners are early by more than half of what a buffer at the root adds, a
-# BUFx12f goes in ahead of the root buffer, since it shifts both corners as the rest of the tree does. The
+# at both corners. While SS is early by more than half of what a buffer at the root adds (root_delay_step, ps,
+# measured in run 023) and FF by more than the tolerance, a BUFx12f goes in ahead of the root buffer, since
+# it shifts both corners as the rest of the tree does. The
 # trunk's first levels then change Vt one step at a time (SLVT, LVT, RVT), each step chosen to bring the
 # larger of the two offsets down and kept only if it does, until it is within mean_arrival_tolerance (ps). An RVT trunk alone had
 # brought SS to 337.1 ps and left FF at 190.7 ps, since RVT slows SS more than FF. The FF mean of release 1.2
 # and the root buffer's delay at SS (ps) are set here; the SS mean and the tolerance in setup.tcl.
 set release_12_mean_arrival_ff 205.7
-set root_delay_step 30
+set root_delay_step 15
 proc trunk_levels {count} {
     set levels {}
     set nets [list [[$::block findBTerm clk] getNet]]
@@ -65,9 +66,9 @@ set trims {}
 
 # add root delay while both corners are early
 set clock_net [[$block findBTerm clk] getNet]
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     lassign [mean_offsets] early_ss early_ff
-    if {$early_ss > -$root_delay_step / 2 || $early_ff > -$root_delay_step / 4} break
+    if {$early_ss > -$root_delay_step / 2 || $early_ff > -$mean_arrival_tolerance} break
     set root [lindex [trunk_levels 1] 0 0]
     set locked {}
     lassign [$root getLocation] x y
