@@ -193,4 +193,4 @@ What was not run
 - DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 014). Only M4.W.5 and M5.W.5 are checked over the whole GDS (``make metal-width``).
 - Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
 - The timing views are compared with flat timing for setup and hold at SS and for hold at FF. Setup at FF is not compared, and the TT views are read back only.
-- Sign-off has no open item; ``signoff/pending`` is empty.
+- Sign-off of the top has one open item, its 666 ps goal (``signoff/pending``), since it is timed at 714 ps.
