@@ -43,3 +43,9 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 020,ef7d6de,wragby_ssa_narrow_reads,release sign-off (PASS),15.7,0.0,13.9,n/a,0,4285.5,30587
 021,ef7d6de,ssa_tile,release 1.2 final timed at 666 ps (flow extraction),-13.2,-326.2,>0,n/a,0,4164.6,26458
 021,ef7d6de,wragby_ssa_narrow_reads,release 1.2 final timed at 666 ps (flow extraction),-33.1,-359.4,>0,n/a,0,4285.5,30587
+022,78e947c,ssa_tile,timing ECO at 666 ps (flow),26.5,0.0,17.1,n/a,0,4180.6,26859
+022,df13160,wragby_ssa,timing ECO at 666 ps (flow),-39.6,n/a,-6.0,n/a,0,n/a,n/a
+023,2d4b7b2,wragby_ssa,timing ECO at 666 ps (flow),-40.9,-1485.8,-8.7,n/a,0,n/a,n/a
+023,581ac7f,wragby_ssa,timing ECO at 700 ps (flow),-21.2,n/a,-0.4,n/a,0,n/a,n/a
+023,b0bb10e,ssa_tile,sign-off at 666 ps (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
+023,b0bb10e,wragby_ssa,sign-off at 714 ps (OPEN: period goal),28.5,0.0,16.4,n/a,0,4630.3,34951

@@ -1,12 +1,12 @@
 # Wragby-SSA
 
-Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of a training accelerator. It multiplies activation tiles of 8 pixels by weights pruned to at most four nonzeros in every block of eight, forms every E4M3 product exactly, accumulates in 48-bit saturating fixed point and returns FP32 results. It is hardened as an ASAP7 macro for 1.4 GHz at SS (0.63 V, 100 C): eight identical compute tiles (`ssa_tile`) under the top level `wragby_ssa`, which holds fourteen SRAM macros, the three streams and an AHB-Lite port on its own 800 MHz clock.
+Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of a training accelerator. It multiplies activation tiles of 8 pixels by weights pruned to at most four nonzeros in every block of eight, forms every E4M3 product exactly, accumulates in 48-bit saturating fixed point and returns FP32 results. It is hardened as an ASAP7 macro at SS (0.63 V, 100 C), the top at 1.4 GHz and its tiles at 1.5 GHz: eight identical compute tiles (`ssa_tile`) under the top level `wragby_ssa`, which holds fourteen SRAM macros, the three streams and an AHB-Lite port on its own 800 MHz clock.
 
 <img src="doc/images/wragby_ssa.png" width="420" alt="Routed wragby_ssa: eight tiles in two rows around the central SRAM band">
 
 Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `release-1.0`, `release-1.1` and `release-1.2`, runs 015, 018 and 020), and each builds and signs off from its own checkout. Release 1.2 is release 1.1 with byte and halfword reads of the registers served as word reads, made in metal alone, and `ID` reading version 0x02 (`doc/interface.rst`). The testbench of release 1.2 is now locked with the limits, so the `lock` check of a sign-off run on any of those three commits fails on the bench files, which were locked after them. Their other checks are unchanged.
 
-The sources on main hold release 1.2's function (the RTL and bench changes that release 1.2 kept as patches) and are being closed as release 1.3, the 1.5 GHz speed grade (666 ps at SS) in the same outlines and with the same pins. Until release 1.3 is signed off, the figures below are those of the releases named in each column.
+Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layouts met 699 to 721 ps, so it, and with it the block, is timed at 714 ps, as release 1.2 was, and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** The figures below are release 1.3's from run 023 on commit @@COMMIT@@ (`signoff run --record` on each level and `make checks`), beside release 1.2's. A `make signoff --release` run on a clean checkout was not run in this release.
 
 ## Targets and results
 
@@ -37,11 +37,11 @@ Release 1.1's figures are from run 017 (`make signoff --record` on a clean check
 
 The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 changed release 1.1's final top in metal alone, from seven spare cells of one group beside the AHB-Lite slave. `eco/narrow_reads/` keeps the record of how it was made: the RTL and bench patches, the ECO script and its derivation. `doc/integration.rst` (section *Release 1.2*) lists the spares, the rerouted nets, the mask layers that differ (M2 to M5 and V1 to V4) and the timing of the changed paths. The make targets and the sign-off configuration of that ECO are in ef7d6de. On main the two patches are applied to `rtl/` and `tb/`, and the layout is built afresh from them.
+Release 1.3 keeps release 1.2's function, outline and pins and closes both levels again for the 1.5 GHz grade. The tile, synthesized at 666 ps in its frozen core, signs off at 666 ps. The top missed 666 ps on its stream ports: their budgets (375 ps in, 333 ps out) do not scale with the period, the wires to them cross the north tile row, and the inputs need hold delay at FF. Three kinds of attempt (the stream registers' RTL, their clock arrival and hold repair, and their placement) are in runs 022 and 023. The top is timed at 714 ps and its 666 ps goal is open. `doc/integration.rst` (section *Release 1.3*) says what changes for you, and `runs/021` to `runs/023` hold the runs.
 
-<img src="doc/images/wragby_ssa_narrow_reads.png" width="420" alt="The functional ECO's wires and the cells that they join, every other cell and wire left out">
+Release 1.2 changed release 1.1's final top in metal alone, and `eco/narrow_reads/` keeps the record of how it was made. Its make targets and sign-off configuration are in ef7d6de.
 
 ## Spare cells
 
@@ -84,11 +84,12 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 ## Open items
 
-`signoff/pending` is empty. These items stand:
+`signoff/pending` holds one row: the top's 666 ps goal (`wragby_ssa:goals:period_ns`), since the top is timed at 714 ps. These items also stand:
 
-- The stream inputs' hold buffers are still put in on estimates before routing, and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage. Release 1.3's new layout moves both into the clock stage.
-- In release 1.2's top, after the functional ECO, the free spares of four kinds (INV, NAND2, AND2, OAI21) reach 60.4 to 62.5 um around group 09, over the 50 um of the spares as placed. The layout built on main places every spare afresh and free.
-- The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught).
-- The top's DRC deck draws 214 of 1,066 windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
+- 1.5 GHz is not met at the block. The tile meets 666 ps; the top's best routed layouts met 699 to 721 ps.
+- The stream inputs' hold is still repaired in the clock stage on estimated wires, and the stream gates' SLVT swap is in the timing ECO (finding E3). Release 1.3 tried both on extracted wires and in the clock stage, and neither converged (runs 022 and 023).
+- The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught). The tile's five survivors on the window's half pointer stand as `tb/README.rst` explains. The bench is locked, so neither can get a better test in this release.
+- The top's DRC deck draws a sample of windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
-- The top's own logic and the tile are well below the requirements' estimates (13,257 and 21,785 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
+- `make signoff SIGNOFF_ARGS=--release` was not run on a clean checkout of release 1.3's commit, and `make handoff` ran on the layouts of run 023 in the build folder.
+- The top's own logic and the tile are well below the requirements' estimates (13,160 and 21,988 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
