@@ -185,6 +185,30 @@ Pin                                    Setup SS     Setup SS     Hold FF      Ho
 
 The whole top's worst slack is that of release 1.1, since no other path changed. ``make handoff`` writes release 1.2's views, the top's from the changed layout and the tile's of 1.1, and ``make handoff-check`` compares them with flat timing as before.
 
+Release 1.3
+-----------
+
+Release 1.3 fits release 1.2's slot: the top's outline, pin names, pin shapes and pin layers are release 1.2's, and ``make handoff`` compares both levels' LEFs with the lists of release 1.2's pins (``flow/ssa_tile/pins.txt``, ``flow/wragby_ssa/pins.txt``). Only the obstructions may differ. The function, the registers and the behaviour at every port are release 1.2's, and ``ID`` still reads version 0x02.
+
+The part is not the 1.5 GHz grade. Its tiles meet 666 ps, but the top, and so the macro, is timed at 714 ps, as release 1.2 was. Release 1.3's SDC replaces release 1.2's whole: read the new file for each mode, since its crossing and reset bounds and scan budgets are written out again, and the budgets count from the new tree's reference register.
+
+The L2 slice and the router balance to the mean clock arrival at the top's flip-flops. The timing ECO trims the new tree to release 1.2's mean, and ``make flat-timing`` checks it against 1.2's within 10 ps. The figures below are from run 023, on the sign-off parasitics.
+
+================================================  ================================  ================================
+Figure                                            Release 1.3 (run 023)             Release 1.2 (run 017)
+================================================  ================================  ================================
+``clk`` period of the macro                       714 ps (tiles 666 ps)             714 ps
+mean arrival at the top's flip-flops, SS / FF     345.3 / 200.9 ps                  338.6 / 205.7 ps
+insertion to every flip-flop, SS (flat)           352.4 to 404.3 ps                 335.2 to 374.6 ps
+skew block-wide / in a tile, SS (flat)            52.0 / 17.2 ps                    39.4 / 28.2 ps
+stream inputs, setup SS / hold FF (flat)          +29.4 / +17.0 ps
+stream outputs, setup SS / hold FF (flat)         +23.0 / +69.0 ps
+power at the sustained workload, TT               153.4 mW                          149.6 mW
+static IR drop in the top, VDD / VSS              1.54 / 1.68%                      1.37 / 1.63%
+================================================  ================================  ================================
+
+The power is taken at the macro's 714 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
+
 What was not run
 ----------------
 

@@ -6,34 +6,35 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `release-1.0`, `release-1.1` and `release-1.2`, runs 015, 018 and 020), and each builds and signs off from its own checkout. Release 1.2 is release 1.1 with byte and halfword reads of the registers served as word reads, made in metal alone, and `ID` reading version 0x02 (`doc/interface.rst`). The testbench of release 1.2 is now locked with the limits, so the `lock` check of a sign-off run on any of those three commits fails on the bench files, which were locked after them. Their other checks are unchanged.
 
-Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layouts met 699 to 721 ps, so it, and with it the block, is timed at 714 ps, as release 1.2 was, and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** The figures below are release 1.3's from run 023 on commit @@COMMIT@@ (`signoff run --record` on each level and `make checks`), beside release 1.2's. A `make signoff --release` run on a clean checkout was not run in this release.
+Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layouts met 699 to 721 ps, so it, and with it the block, is timed at 714 ps, as release 1.2 was, and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** Sign-off of run 023 gave **SIGNOFF PASS** for `ssa_tile` (28 checks) and **SIGNOFF OPEN** for `wragby_ssa` (29 checks passed, the period goal open), and `make checks` passed. The figures below are that run's, beside release 1.2's. A `make signoff --release` run on a clean checkout was not run in this release.
 
 ## Targets and results
 
-Release 1.1's figures are from run 017 (`make signoff --record` on a clean checkout of 82caf6a). Release 1.2's are from run 019, the sign-off of `wragby_ssa_narrow_reads` with `--record` and `make checks-eco` on the changed top with release 1.1's tiles. Run 020 rebuilt all three layouts identically on ef7d6de and matched every recorded figure. Spare cells are included in every figure.
+Release 1.3's figures are from run 023: each level's `signoff run --record` and `make checks` on the layouts built from b0bb10e, whose sources the later commits leave as they are. Release 1.2's are from runs 017 and 019, on its tile and its changed top. Spare cells are included in every figure.
 
-| Target | Specification | Tile | Top, release 1.1 | Top, release 1.2 |
+| Target | Specification | Tile, release 1.3 | Top, release 1.3 | Release 1.2 (tile; top) |
 |---|---|---|---|---|
-| clock | 714 ps at SS, 25 ps setup and 10 ps hold uncertainty, 5% OCV | setup +39.0 ps (SS), hold +16.3 ps (FF) | setup +15.7 ps (SS), hold +13.9 ps (FF); flat timing +15.1 and +13.3 ps | the same: +15.7 and +13.9 ps; flat timing +15.1 and +13.3 ps |
-| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | met; the changed AHB-Lite paths keep at least +101.4 ps setup (SS) and +32.0 ps hold (FF) |
-| scan shift | 100 MHz, full scan, clock gating | 2 chains of 2,628 flops shift correctly | chains 0 to 7 of 5,916 or 5,917 flops on `clk` through tile k, chain 8 of 89 on `hclk` | the same chains, flop for flop, shift correctly |
-| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | met | met | met |
-| clock pin slew | at most 60 ps at TT | 24.4 ps | 42.0 ps | 42.0 ps |
-| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5 | signals M2 to M7, mesh M5 to M9 | the fix on M1 to M5; M6 and above as in 1.1 |
-| insertion delay | at most 650 ps to any flip-flop, tiles included | 166.7 ps alone | 335.2 to 374.6 ps at SS on flat timing | the same |
-| skew | 60 ps in a tile, 120 ps block-wide | 24.1 ps alone | 39.4 ps block-wide, 28.2 ps in each tile (SS, flat) | the same |
+| clock | 666 ps at SS (the 1.5 GHz grade; at most 714 ps), 25 ps setup and 10 ps hold uncertainty, 5% OCV | 666 ps: setup +34.3 ps (SS), hold +16.9 ps (FF) | **not met**: timed at 714 ps, setup +28.5 ps (SS), hold +16.4 ps (FF); flat timing +23.0 and +16.4 ps | 714 ps: +39.0 and +16.3 ps; +15.7 and +13.9 ps |
+| fabric clock | 1250 ps, 35 ps setup uncertainty | | met | met |
+| scan shift | 100 MHz, full scan, clock gating | 2 chains of 2,628 flops shift correctly | chains 0 to 7 on `clk` through tile k, chain 8 of 89 on `hclk`, all shift correctly | the same chains |
+| port budgets | streams 375 ps in and 333 ps out, AHB-Lite 690 ps | the derived budgets (240, 300 and 360 ps in, 300 ps out) met | met; stream inputs +29.4 ps setup (SS) and +17.0 ps hold (FF), outputs +23.0 and +69.0 ps, flat | met |
+| mean clock arrival at the top's flip-flops | within 10 ps of release 1.2's | | 345.3 ps at SS (+6.7), 200.9 ps at FF (-4.8), flat | 338.6 and 205.7 ps |
+| clock pin slew | at most 60 ps at TT | 26.6 ps | 50.9 ps | 24.4 ps; 42.0 ps |
+| routing layers | tiles M1 to M5, top M1 to M7, power on M8 and M9 | signals M2 to M5 | signals M2 to M7, mesh M5 to M9 | the same |
+| insertion delay | at most 650 ps to any flip-flop, tiles included | 171.5 ps mean alone | 352.4 to 404.3 ps at SS on flat timing | 335.2 to 374.6 ps |
+| skew | 60 ps in a tile, 120 ps block-wide | 16.0 ps alone | 52.0 ps block-wide, 17.2 ps in each tile (SS, flat) | 39.4 and 28.2 ps |
+| port register skew | within 5% of the period of the mean | 8.2 ps | 12.5 (`clk`, limit 35.7), 0.8 (`hclk`) ps | |
 | throughput | one sparse output tile of K = 256 every 128 cycles, dense 256 | | 128 and 256 cycles | 128 and 256 cycles |
-| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.170% | 1.37% VDD, 1.63% VSS | 1.63% (worst rail) |
-| power at the sustained workload | reported | 3.76 mW (TT) | 149.6 mW (TT), an estimate on the SRAMs' typical views | 149.6 mW (TT), an estimate |
-| SLVT share | at most 25% of cells | 11.2% | 7.2% | 7.2% |
-| utilization | 68% at the start of placement | 76.2% routed | 70.52% | 70.52% |
-| outline | tile 87.696 x 66.420 um, top 408.132 x 255.420 um | 5,824.8 um2 | 104,245.1 um2 (1.598:1) | the same; the LEF equals 1.1's |
-| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups, farthest 25.0 um | 513 in 27 groups (1.68%), farthest 45.9 um | 7 used (group 09); the free ones reach 62.5 um at worst (AND2), over 50 |
-| metal-only change | no cell added, removed, resized or moved; at most 34 nets rerouted | | | 0, 0, 0 and 0 cells; 22 nets rerouted |
-| router and DRC markers | none | 0 and 0 | 0 and 0 (214 of 1,066 windows drawn) | 0 and 0 (214 of 1,066 windows drawn) |
-| window read ports | worst slack at SS, reported | +45.8 ps alone | +45.5 ps at SS on flat timing | +45.5 ps |
-| register files | share of tile cell area, reported | 33.5% (accumulator 27.1%, window 6.5%) | | |
-| cells | planned: first synthesis at `COLUMNS` = 4 | 21,785 synthesized, 26,458 placed | 13,257 synthesized, 30,587 placed | 13,166 synthesized from the patched RTL, 30,587 placed |
+| static IR drop | 0.5% in the tile, 2.5% in the top, 3% in all | 0.211% VDD, 0.221% VSS | 1.54% VDD, 1.68% VSS; summed with a tile 1.75% and 1.90% | 0.170%; 1.63% (worst rail) |
+| power at the sustained workload | reported | 4.10 mW at 666 ps (TT) | 153.4 mW at 714 ps (TT), an estimate on the SRAMs' typical views | 3.76 mW; 149.6 mW |
+| SLVT share | at most 25% of cells | 21.6% | 7.2%; 19.6% block-wide | 11.2%; 7.2% |
+| utilization | 68% at the start of placement | 68.42% at the start, 77.6% routed | 68.76% at the start, 70.86% routed | 76.2%; 70.52% routed |
+| outline and pins | tile 87.696 x 66.420 um, top 408.132 x 255.420 um, release 1.2's pins | 5,824.8 um2, pins as release 1.2's | 104,245.1 um2 (1.598:1), pins as release 1.2's | the same |
+| spare cells | about 1% of the placed cells, every logic cell within 30 um (tile) or 50 um (top) of a spare of each kind | 304 in 16 groups, farthest 20.0 um | 494 in 26 groups (1.41%), farthest 47.4 um; 28.8 um at worst around the AHB-Lite slave | 304, 25.0 um; 513, 45.9 um (62.5 um free after the ECO) |
+| router and DRC markers | none | 0 and 0 | 0 and 0 (the deck on its sampled windows) | 0 and 0 |
+| window read ports | worst slack at SS, reported | +36.0 ps alone | +88.9 ps at SS on flat timing (at 714 ps) | +45.8 and +45.5 ps |
+| register files | share of tile cell area, reported | 33.1% (accumulator 26.95%, window 6.15%) | | 33.5% |
+| cells | planned: first synthesis at `COLUMNS` = 4 | 21,988 synthesized, 27,356 placed | 13,160 synthesized, 34,951 placed | 21,785 and 26,458; 13,166 and 30,587 |
 
 The SRAM paths, power and IR figures rest on the SRAMs' typical-only views, so they are estimates.
 
@@ -55,10 +56,10 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,065 s on a clean clone of 0ad34b7) |
+| `.ci/run` | the test command: `make ci` from an empty home (1,204 s on a clean clone of e577dc1) |
 | `make ci` | the function checks of both levels, the tile to its final layout, the top through its timing ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, the timing ECOs included, then the sign-off command on `ssa_tile` and `wragby_ssa`, and the project's own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, then `make handoff-check` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, the comparison of both LEFs with release 1.2's pins, then `make handoff-check` |
 | `make tile-place`, `make top-eco`, ... | one stage of one level, redone only when the content of an input changes |
 | `make checks` | the project's own checks (`scripts/README.rst`) |
 
