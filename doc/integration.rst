@@ -207,6 +207,8 @@ power at the sustained workload, TT               153.4 mW                      
 static IR drop in the top, VDD / VSS              1.54 / 1.68%                      1.37 / 1.63%
 ================================================  ================================  ================================
 
+``make handoff`` gives the same arrivals with no driver outside the ``clk`` pin (files ``wragby_ssa_clock_ss.txt`` and ``_ff``): the port registers' mean is 324.3 ps at SS and 191.8 ps at FF. Its check read the top's views within 9.2 ps of flat timing for setup at SS, 5.7 ps for hold at SS and 2.6 ps for hold at FF, and both LEFs equal release 1.2's outline and pins.
+
 The power is taken at the macro's 714 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
 
 What was not run

@@ -92,5 +92,5 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 - The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught). The tile's five survivors on the window's half pointer stand as `tb/README.rst` explains. The bench is locked, so neither can get a better test in this release.
 - The top's DRC deck draws a sample of windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
-- `make signoff SIGNOFF_ARGS=--release` was not run on a clean checkout of release 1.3's commit, and `make handoff` ran on the layouts of run 023 in the build folder.
+- `make signoff SIGNOFF_ARGS=--release` was not run on a clean checkout of release 1.3's commit. Under `--release` an open item fails, so the top's open period goal would fail it. `make handoff` and its check passed on the layouts of run 023 in the build folder.
 - The top's own logic and the tile are well below the requirements' estimates (13,160 and 21,988 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
