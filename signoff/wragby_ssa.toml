@@ -425,8 +425,8 @@ says = "metal-width: FAIL: M4.W.5 2, M5.W.5 2"
 needs = ["build/ssa_tile/final.gds", "build/wragby_ssa/final.gds"]
 
 # release 1.3 clock
-# The 1.5 GHz speed grade is timed at 666 ps; the limits allow up to 714 ps, which the 1.4 GHz part of release
-# 1.2 used.
+# The 1.5 GHz speed grade's 666 ps; the limits allow up to 714 ps, which release 1.2 used. The top missed
+# 666 ps and is timed at 714 ps, so this goal stands open in signoff/pending.
 [[goal]]
 figure = "period_ns"
 max = 0.666
