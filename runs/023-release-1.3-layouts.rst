@@ -97,5 +97,19 @@ extraction (15.0 ps on sign-off's). The ECO then added root buffers while both c
 +10.3 ps at FF for the first), and the mean came to +6.7 ps at SS and -4.8 ps at FF. A second sign-off was
 started while the flow was still writing that layout and judged the one before it; it was run again.
 
-Not run: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout. Under ``--release`` an open item
-fails, so the top's open period goal would fail that run.
+Both levels were then judged again with ``--release`` on the same layouts, in folders of their own:
+
+.. code-block:: text
+
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS ssa_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   PASS  record       18 of 18 items passed, 0 s
+   fail period_ns: 0.714 (at most 0.666) [open: 1.5 GHz is not met: ...]
+   SIGNOFF FAIL wragby_ssa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+
+Under the release bars an open item fails, so the top's open period goal fails that run; every other check
+passed and every recorded figure was met. ``make handoff`` and its check passed on these layouts: both LEFs
+equal release 1.2's outline and pins, and the top's views lie within 9.2 ps (SS setup), 5.7 ps (SS hold) and
+2.6 ps (FF hold) of flat timing.
+
+Not run: ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout.

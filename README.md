@@ -6,7 +6,7 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `release-1.0`, `release-1.1` and `release-1.2`, runs 015, 018 and 020), and each builds and signs off from its own checkout. Release 1.2 is release 1.1 with byte and halfword reads of the registers served as word reads, made in metal alone, and `ID` reading version 0x02 (`doc/interface.rst`). The testbench of release 1.2 is now locked with the limits, so the `lock` check of a sign-off run on any of those three commits fails on the bench files, which were locked after them. Their other checks are unchanged.
 
-Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layouts met 699 to 721 ps, so it, and with it the block, is timed at 714 ps, as release 1.2 was, and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** Sign-off of run 023 gave **SIGNOFF PASS** for `ssa_tile` (28 checks) and **SIGNOFF OPEN** for `wragby_ssa` (29 checks passed, the period goal open), and `make checks` passed. The figures below are that run's, beside release 1.2's. A `make signoff --release` run on a clean checkout was not run in this release.
+Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layouts met 699 to 721 ps, so it, and with it the block, is timed at 714 ps, as release 1.2 was, and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** Sign-off of run 023 gave **SIGNOFF PASS** for `ssa_tile` (28 checks) and **SIGNOFF OPEN** for `wragby_ssa` (29 checks passed, the period goal open), and `make checks` passed. The figures below are that run's, beside release 1.2's. Under the release bars (`--release`) on the same layouts, the tile gave **SIGNOFF PASS** (29 checks, every figure equal to the record) and the top **SIGNOFF FAIL** on the open period goal alone (30 checks passed, the record equal), since an open item fails a release run. `make signoff --release` on a clean checkout was not run.
 
 ## Targets and results
 
@@ -92,5 +92,5 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 - The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught). The tile's five survivors on the window's half pointer stand as `tb/README.rst` explains. The bench is locked, so neither can get a better test in this release.
 - The top's DRC deck draws a sample of windows a run. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked outside the drawn windows.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
-- `make signoff SIGNOFF_ARGS=--release` was not run on a clean checkout of release 1.3's commit. Under `--release` an open item fails, so the top's open period goal would fail it. `make handoff` and its check passed on the layouts of run 023 in the build folder.
+- `make signoff SIGNOFF_ARGS=--release` was not run on a clean checkout of release 1.3's commit. Sign-off with `--release` ran on the layouts of run 023 in the build folder: the tile passed, and the top failed on its open period goal alone. `make handoff` and its check passed on the same layouts.
 - The top's own logic and the tile are well below the requirements' estimates (13,160 and 21,988 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
