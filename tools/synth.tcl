@@ -1,7 +1,7 @@
 # Synthesis script
 
 # read the arguments
-set options [dict create -threads 4 -files {} -macro_libs {} -blackbox {} -keep {} -resets {} -effort medium]
+set options [dict create -threads 4 -files {} -macro_libs {} -blackbox {} -keep {} -resets {} -effort medium -sdc_globals {}]
 foreach {key value} $argv {
     if {![dict exists $options $key] && $key ni {-top -out -sdc}} { error "synth.tcl: unknown option $key" }
     dict set options $key $value
@@ -64,6 +64,9 @@ set gates [get_cells -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
 # read the constraints
+# -sdc_globals gives Tcl globals that the SDC reads, as name and value pairs, such as the period that a level's
+# layout is built at where it differs from the one it is signed off at.
+foreach {name value} [dict get $options -sdc_globals] { set ::$name $value }
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # synthesize and report
