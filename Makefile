@@ -185,14 +185,18 @@ tile-picture: $(tile_dir)/final.def
 top_macro_libs := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	$(tile_dir)/views/ssa_tile_ss.lib
 
-$(top_dir)/synth.hash: designs/wragby_ssa.json $(top_files) constraints/wragby_ssa.func.sdc tools/synth.tcl tools/tools.mk \
-		$(tile_views) FORCE
+# The top's layout is built at the period of its setup.tcl, which synthesis gives the SDC.
+top_build_period := $(shell sed -n 's/^set layout_period \([0-9][0-9]*\)$$/\1/p' flow/wragby_ssa/setup.tcl)
+$(if $(top_build_period),,$(error flow/wragby_ssa/setup.tcl gives no layout_period))
+
+$(top_dir)/synth.hash: designs/wragby_ssa.json $(top_files) constraints/wragby_ssa.func.sdc flow/wragby_ssa/setup.tcl \
+		tools/synth.tcl tools/tools.mk $(tile_views) FORCE
 	$(hash_inputs)
 
 $(top_dir)/synth.v: $(top_dir)/synth.hash
 	@echo "synthesis: wragby_ssa"
 	$(call synthesize,wragby_ssa,$(top_dir),constraints/wragby_ssa.func.sdc,$(top_files),\
-		-blackbox ssa_tile -resets "rst_n hresetn" -macro_libs "$(top_macro_libs)")
+		-blackbox ssa_tile -resets "rst_n hresetn" -macro_libs "$(top_macro_libs)" -sdc_globals "build_period $(top_build_period)")
 
 top-synth: $(top_dir)/synth.v
 

@@ -1,7 +1,13 @@
 # Constraints and parasitics
 
 # read the functional constraints
+# A level whose layout is built at another period than it is signed off at names that period as layout_period,
+# which its stages give the SDC as ::build_period. Block views keep the SDC's own period.
+if {[info exists ::layout_period] && !([info exists ::flow_view] && $::flow_view)} {
+    set ::build_period $::layout_period
+}
 read_sdc $sdc_file
+unset -nocomplain ::build_period
 
 # free the scan controls
 # Sign-off holds scan_en and test_mode by case analysis in each mode. The flow times them free, so that shift

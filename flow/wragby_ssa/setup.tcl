@@ -5,6 +5,13 @@ set design wragby_ssa
 set build_dir $::env(BUILD_DIR)
 set netlist $build_dir/synth.v
 set sdc_file constraints/wragby_ssa.func.sdc
+
+# layout period
+# The layout is built at 714 ps, the period at which these scripts route and close (run 023): at 700 ps global
+# route overflowed between the staging SRAMs. Synthesis and every stage give it to the SDC as ::build_period,
+# and sign-off times the routed layout at the SDC's own 692 ps, the shortest period that it meets (run 024).
+# Block views and checks read the SDC without it.
+set layout_period 714
 set tile_views build/ssa_tile/views
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
     $tile_views/ssa_tile.lef]
