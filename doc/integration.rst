@@ -121,7 +121,7 @@ To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one
 ======  ==============  =====  ==========================================================================
 Corner  Compared        Bound  Reason
 ======  ==============  =====  ==========================================================================
-SS      setup and hold  10 ps  1.4% of the 692 ps period and below the 25 ps setup uncertainty, while a
+SS      setup and hold  10 ps  1.4% of the 695 ps period and below the 25 ps setup uncertainty, while a
                                driver counted into the arcs (25 ps) or a view of another corner lies well
                                outside it
 FF      hold            6 ps   the SS bound scaled by the fast corner's delays (the top's clock insertion

@@ -20,8 +20,8 @@ sdc = ["constraints/wragby_ssa.shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.069]
-output_ns = [0.0, 0.069]
+input_ns = [0.0, 0.070]
+output_ns = [0.0, 0.070]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
@@ -426,7 +426,7 @@ needs = ["build/ssa_tile/final.gds", "build/wragby_ssa/final.gds"]
 
 # release 1.3 clock
 # The 1.5 GHz speed grade's 666 ps; the limits allow up to 714 ps, which release 1.2 used. The top missed
-# 666 ps and is timed at 692 ps, the shortest period that its best routed layout meets, so this goal stands
+# 666 ps and is timed at 695 ps, the shortest period that its best routed layout meets, so this goal stands
 # open in signoff/pending.
 [[goal]]
 figure = "period_ns"
