@@ -281,13 +281,13 @@ These findings came from the review of the plan for the 1.5 GHz part, and F1 and
    * - S1
      - The tile's core was sized from its synthesized cell area and the top's die from the tile, so a new synthesis at 666 ps moves both outlines and either fails the die-area goal or moves the pins.
      - high
-     - Fixed. The floorplan scripts hold the frozen outlines as figures (a tile core of 1,584 sites by 238 rows, a die of 408.132 x 255.420 um), and the start utilization is measured in that core: 68.18% after synthesis at 666 ps, within the floorplan check's point of 68%.
+     - Fixed. The floorplan scripts hold the frozen outlines as figures (a tile core of 1,584 sites by 238 rows, a die of 408.132 x 255.420 um), and the start utilization is measured in that core: 68.42% after synthesis at 666 ps (run 023), within the floorplan check's point of 68%.
      - ``make ci-floorplan`` in CI, and ``make handoff-pins``, which compares both LEFs with release 1.2's outline and pins
    * - S2
      - A level that misses 666 ps after three attempts, with the SDC still at 666 ps, passes its period goal and fails setup unlisted, so the release run fails.
      - medium
-     - A level that misses is given another period in its SDC, design file and every bound derived from the period, and the 0.666 goal stays as the one open row. The tile meets 666 ps. The top's routed layouts met 699 to 721 ps, so it is timed at 714 ps, the longest period that the specification allows.
-     - the sign-off verdicts of run 023, and ``signoff/pending``
+     - A level that misses is given another period in its SDC, design file and every bound derived from the period, and the 0.666 goal stays as the one open row. The tile meets 666 ps. The top's best routed layout, built at 714 ps, meets 695 ps in its own timing and in flat timing on both extractions, so the top is timed at 695 ps and its scripts still build it at 714 ps.
+     - the sign-off verdicts of runs 023 and 024, and ``signoff/pending``
    * - S3
      - Copying the locked bench in alone fails the top's bench on the ID version and byte reads, and the functional ECO's patch step then fails on a bench that already holds its change.
      - medium

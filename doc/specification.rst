@@ -158,7 +158,7 @@ Tile pins are all on one edge. Tiles of the south row are placed R0 with that ed
 
 The outline was fixed at RTL freeze, and the floorplan scripts hold it as figures, so that a new synthesis cannot move it: the tile is 87.696 x 66.420 um, a core of 1,584 sites by 238 rows inside a 1.08 um margin, and the die is 408.132 x 255.420 um. The tile was sized then so that its core held its cells, the growth of every flip-flop into its scan twin and the taps at 68% utilization, with a height of 0.75 of its width so that two tile rows and the band fill a die of 1.6:1. The band must hold two staging macros stacked (2 x 46.8 um and an 8.1 um channel) with 8.1 um margins, 117.9 um, which set the die's height at 255.4 um with the two tile rows and the edge margins, and the width followed from the aspect ratio at 408.1 um. The four tiles of a row and three channels of 10.8 um take 383.2 um of that width.
 
-Each synthesis is measured in the fixed core: the floorplan check holds the tile's start utilization within one point of 68%. Synthesis at 666 ps gives 68.18%.
+Each synthesis is measured in the fixed core: the floorplan check holds the tile's start utilization within one point of 68%. Synthesis at 666 ps gives 68.42% (run 023).
 
 Tiles route on M1 to M5 and have their supply pins on M5. The top routes signals on M1 to M7, and M8 and M9 carry its power mesh.
 
