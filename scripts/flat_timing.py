@@ -183,7 +183,12 @@ for corner in CORNERS:
         values = {}
         for line in open(report):
             name, value = line.split()
-            values[name] = float(value)
+            number = float(value)
+            # The report gives tenths of a ps, so a slack just below zero reads -0.0, which compares equal to
+            # zero: keep its sign.
+            if number == 0 and value.startswith("-"):
+                number = -0.01
+            values[name] = number
         for name in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
             if name not in values:
                 fail(f"{report} has no {name}")
