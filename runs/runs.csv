@@ -49,3 +49,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 023,581ac7f,wragby_ssa,timing ECO at 700 ps (flow),-21.2,n/a,-0.4,n/a,0,n/a,n/a
 023,b0bb10e,ssa_tile,sign-off at 666 ps (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
 023,b0bb10e,wragby_ssa,sign-off at 714 ps (OPEN: period goal),28.5,0.0,16.4,n/a,0,4630.3,34951
+024,e19fb56,wragby_ssa,sign-off at 695 ps on run 023's layout (OPEN: period goal),9.5,0.0,16.4,n/a,0,4630.3,34951
+024,a503502,ssa_tile,release run on a clean clone (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
+024,a503502,wragby_ssa,release run on a clean clone (FAIL: open period goal alone),9.5,0.0,16.4,n/a,0,4630.3,34951

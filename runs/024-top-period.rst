@@ -1,0 +1,127 @@
+Run 024: the top's period on its best routed layout
+===================================================
+
+Run 023 timed the top at 714 ps, the longest period that the specification allows, with its 666 ps goal
+open. The rule for a level that misses its goal is the shortest period that its best routed layout meets.
+This run timed run 023's layout at shorter periods, gave the top the shortest one that every timing of it
+meets, and signed it off there. The layout is unchanged: its scripts still build it at 714 ps.
+
+The top's own timing at shorter periods
+---------------------------------------
+
+Sign-off's timing script of run 023 (``timing/func/SS``), run again on run 023's layout and sign-off
+parasitics with the SDC's period changed and every bound that follows it:
+
+======  =================  ===========================================================================
+Period  Setup WNS at SS    Worst path
+======  =================  ===========================================================================
+714 ps  +28.5 ps           ``u_seq.queue_tiles[0][0]`` to ``u_seq.activation_last_tile``
+700 ps  +14.5 ps           the same
+695 ps  +9.5 ps            the same
+690 ps  +4.5 ps            the same
+686 ps  +0.5 ps            the same; ``activation_valid`` to ``u_feeder.port_beat[0]`` +0.6 ps
+======  =================  ===========================================================================
+
+Every setup slack moved one for one with the period. The stream ports' budgets are absolute, so their paths
+lose the same as the top's own.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` (both netlists, each level's parasitics) on the same layout. Its stream outputs
+count from the register nearest the mean arrival of all the top's flip-flops, and they limit it:
+
+=======================================  ======  ===================  ===============================
+Parasitics                               Period  Setup WNS at SS      Worst path
+=======================================  ======  ===================  ===============================
+sign-off's (run 023's sign-off folders)  691 ps  -0.0 ps              ``u_out.output_data[97]`` to
+                                                                      ``result_data[97]``
+sign-off's                               692 ps  +1.0 ps              the same
+the flow's (``make trial-signoff-*``)    692 ps  -2.1 ps              ``result_data``
+the flow's                               695 ps  +0.9 ps              ``result_data``
+=======================================  ======  ===================  ===============================
+
+The first line was read as a pass: the report gives tenths of a ps, and ``scripts/flat_timing.py`` took
+-0.0 for zero. It now keeps the sign (59ed045), and run again at 691 ps it fails ("setup WNS -0.0 ps in
+func at SS").
+
+The top was first timed at 692 ps. Its sign-off then failed the ``flat_tile_caps`` fault, whose clean run
+reads flat timing on the flow's own extraction: -2.1 ps on ``result_data`` (FAIL). At 695 ps both
+extractions meet, so 695 ps is the shortest period that every timing of this layout meets, and the top is
+timed there (1.439 GHz).
+
+Building at 714 ps, signing off at 695 ps
+-----------------------------------------
+
+The SDC states 695 ps and the bounds that follow it: the reset and crossing bounds (695 ps) and the scan
+budgets on ``clk`` (70 ps). The layout's stages and synthesis read the SDC with ``::build_period`` set to
+``layout_period`` of ``flow/wragby_ssa/setup.tcl`` (714 ps), so that the layout stays run 023's; sign-off,
+flat timing and the hand-off views read 695 ps. The Makefile stops when the setup names no
+``layout_period`` (seen with the line changed to ``714ps``: "flow/wragby_ssa/setup.tcl gives no
+layout_period. Stop.").
+
+With these scripts (df92cbc), both levels were rebuilt from synthesis in a copy of the build folder. Every
+stage's output that was compared was byte for byte run 023's: the tile's ``synth.v``, ``floorplan.def``,
+``place.def``, ``clock.def``, ``groute.def``, ``route.def``, ``eco.def``, ``final.def`` and ``final.gds``,
+and the top's ``synth.v``, ``floorplan.def``, ``place.def``, ``clock.def``, ``groute.def``, ``route.def``,
+``eco.def`` and ``final.def``. The top's GDS was not written again, since its input was unchanged.
+
+Sign-off at 695 ps
+------------------
+
+``make signoff-top SIGNOFF_ARGS=--record`` on run 023's layout with the sources of e19fb56 (a503502 holds the record):
+
+.. code-block:: text
+
+   OPEN  goals        3 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 98 s
+   period_ns=0.695 setup_slack_ns=0.009501 hold_slack_ns=0.016379 power_mw=155.35
+   SIGNOFF OPEN wragby_ssa (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+
+Setup at TT and FF: +89.2 and +131.7 ps; shift mode at SS: +77.8 ps. The bench ran at 0.695 ns: 16 of 16
+items, 128 and 256 cycles per output tile. ``.ci/run`` passed on a clean clone of e19fb56 under an empty
+environment and home in 1,292 s.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of a503502, with an empty build folder. Both levels
+were built from synthesis again: both ``final.def`` files are byte for byte run 023's, and the top's GDS
+differs only in the dates of its library and structure records (1,614 bytes, the same length).
+
+.. code-block:: text
+
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS ssa_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail period_ns: 0.695 (at most 0.666) [open: 1.5 GHz is not met: ...]
+   PASS  faults       6 of 6 items passed, 83 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wragby_ssa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+   checks: PASS
+
+   flat-timing: slack (ps)
+       func   SS            4.0          0.0       30.4          0.0
+       shift  SS           78.2          0.0       30.4          0.0
+       func   FF          131.3          0.0       16.4          0.0
+       shift  FF          341.3          0.0       16.4          0.0
+       SS inputs setup 10.4, hold 30.4; outputs setup 4.0, hold 112.5; mean arrival 345.3 ps, +6.7 from release 1.2's 338.6
+       FF inputs setup 131.3, hold 17.0; outputs setup 149.3, hold 69.0; mean arrival 200.9 ps, -4.8 from release 1.2's 205.7
+   flat-timing: window read ports at SS, worst slack 69.9 ps over eight tiles (69.9 to 69.9)
+
+Under the release bars an open item fails, so the top's open period goal fails the run and ``make signoff``
+ends with "signoff: FAIL (wragby_ssa)"; every other check of both levels passed and every recorded figure
+was met. The port register skew at SS is 12.5 ps against 34.75 ps, 5% of 695 ps.
+
+``make handoff`` in the same clone then wrote both levels' views, the top's at 695 ps (``create_clock -name
+clk -period 695.0000`` in its functional SDC), and passed:
+
+.. code-block:: text
+
+   lef-pins: outline and 630 pins equal those of flow/wragby_ssa/pins.txt
+   check-views: wragby_ssa: SS setup: worst difference -9.2 ps (ahb inputs), bound 10
+   check-views: wragby_ssa: SS hold: worst difference -5.7 ps (ahb inputs), bound 10
+   check-views: wragby_ssa: FF hold: worst difference -2.6 ps (ahb inputs), bound 6
+   check-views: PASS
+
+The port registers' mean arrival in the hand-off views is 324.3 ps at SS and 191.8 ps at FF, as in run 023.
