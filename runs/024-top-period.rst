@@ -125,3 +125,39 @@ clk -period 695.0000`` in its functional SDC), and passed:
    check-views: PASS
 
 The port registers' mean arrival in the hand-off views is 324.3 ps at SS and 191.8 ps at FF, as in run 023.
+
+The release run again, on a fresh machine
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of de283bb, on a newly laid machine with an empty
+build folder, took 53 minutes beside a CI run. Both levels were built from synthesis, and every figure of
+both levels met the record again:
+
+.. code-block:: text
+
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS ssa_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail period_ns: 0.695 (at most 0.666) [open: 1.5 GHz is not met: ...]
+   PASS  faults       6 of 6 items passed, 148 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wragby_ssa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+   flat-timing: func SS setup 4.0, hold 30.4; func FF hold 16.4
+   SS inputs setup 10.4, hold 30.4; outputs setup 4.0, hold 112.5; mean arrival 345.3 ps, +6.7 from release 1.2's 338.6
+   FF inputs setup 131.3, hold 17.0; outputs setup 149.3, hold 69.0; mean arrival 200.9 ps, -4.8 from release 1.2's 205.7
+   flat-timing: window read ports at SS, worst slack 69.9 ps over eight tiles (69.9 to 69.9)
+   checks: PASS
+
+``make handoff`` and its check then passed in the same clone, with the same view differences as above
+(-9.2, -5.7 and -2.6 ps). The flat-timing check is the one of 59ed045, which keeps the sign of a slack just
+below zero. The final layouts' SHA-256 sums, for comparison with a later build:
+
+.. code-block:: text
+
+   4cb0fecbc2fa99fa56f73bcf6abbe382b1d9938ccb4a2b6537a288220491c0d4  build/ssa_tile/final.def
+   d8db83eaf21f66e7d58e4b8ab37c7258524154d21bfc656afcb82dafa56b849d  build/wragby_ssa/final.def
+   84a1a0b198c20b8b6cb2a97d4694b041defcfe7c23a892b5d03dbc1a53db3e7a  build/ssa_tile/final.gds
+
+The top's GDS holds the dates of its records, so its sum changes with every build.
+
+``.ci/run`` passed on another clean clone of de283bb under an empty environment and home in 1,235 s.

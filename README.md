@@ -6,11 +6,11 @@ Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster
 
 Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `release-1.0`, `release-1.1` and `release-1.2`, runs 015, 018 and 020), and each builds and signs off from its own checkout. Release 1.2 is release 1.1 with byte and halfword reads of the registers served as word reads, made in metal alone, and `ID` reading version 0x02 (`doc/interface.rst`). The testbench of release 1.2 is now locked with the limits, so the `lock` check of a sign-off run on any of those three commits fails on the bench files, which were locked after them. Their other checks are unchanged.
 
-Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layout, built at 714 ps, meets 695 ps, so it, and with it the block, is timed at 695 ps (run 024), and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** `make signoff SIGNOFF_ARGS=--release` on a clean checkout of a503502 gave **SIGNOFF PASS** for `ssa_tile` (29 checks, every figure equal to the record) and **SIGNOFF FAIL** on its open period goal alone for `wragby_ssa` (30 checks passed, every figure equal to the record), since an open item fails a release run; its `make checks` passed, and so did `make handoff` and its check. The figures below are from that run and from the `--record` runs of the same layouts, beside release 1.2's.
+Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layout, built at 714 ps, meets 695 ps, so it, and with it the block, is timed at 695 ps (run 024), and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** `make signoff SIGNOFF_ARGS=--release` on clean checkouts of a503502 and of de283bb, each on its own machine with an empty build folder, gave **SIGNOFF PASS** for `ssa_tile` (29 checks, every figure equal to the record) and **SIGNOFF FAIL** on its open period goal alone for `wragby_ssa` (30 checks passed, every figure equal to the record), since an open item fails a release run; its `make checks` passed, and so did `make handoff` and its check. The figures below are from that run and from the `--record` runs of the same layouts, beside release 1.2's.
 
 ## Targets and results
 
-Release 1.3's figures are from runs 023 and 024: the release run on a clean checkout of a503502, whose layouts are byte for byte those of run 023 (built from b0bb10e), each level's `signoff run --record` on them, and `make checks` at 695 ps. Release 1.2's are from runs 017 and 019, on its tile and its changed top. Spare cells are included in every figure.
+Release 1.3's figures are from runs 023 and 024: the release run on a clean checkout of a503502, whose layouts are byte for byte those of run 023 (built from b0bb10e), the release run on a clean checkout of de283bb, which met every recorded figure again, each level's `signoff run --record` on them, and `make checks` at 695 ps. Release 1.2's are from runs 017 and 019, on its tile and its changed top. Spare cells are included in every figure.
 
 | Target | Specification | Tile, release 1.3 | Top, release 1.3 | Release 1.2 (tile; top) |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,292 s on a clean clone of e19fb56) |
+| `.ci/run` | the test command: `make ci` from an empty home (1,235 s on a clean clone of de283bb) |
 | `make ci` | the function checks of both levels, the tile to its final layout, the top through its timing ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, the timing ECOs included, then the sign-off command on `ssa_tile` and `wragby_ssa`, and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, the comparison of both LEFs with release 1.2's pins, then `make handoff-check` |
