@@ -256,8 +256,8 @@ These findings came from the review of release 1.1 (runs 017 and 018). Release 1
    * - E3
      - The stream inputs' hold buffers are still put in on estimates (D3), and the stream registers' clock is brought forward by an SLVT swap in the timing ECO rather than in the clock stage.
      - medium
-     - Open. Release 1.3 tried both: the clock stage set each stream gate's arrival by measurement after the tree, and the stream inputs' hold was repaired only on extracted wires, at FF alone, by buffer chains, or in the routed repair. None converged: the gates' arrival moved 10 to 15 ps between estimates and extraction, and every way of adding the hold delay after routing cost more setup than the inputs had. Release 1.3 keeps release 1.2's method, hold repaired in the clock stage on the built tree and the SLVT swap in the ECO.
-     - runs 022 and 023, the stream port figures of ``make flat-timing``
+     - Open. Release 1.3 tried both: the clock stage set each stream gate's arrival by measurement after the tree, and the stream inputs' hold was repaired only on extracted wires, at FF alone, by buffer chains, or in the routed repair. None converged: the gates' arrival moved 10 to 15 ps between estimates and extraction, and every way of adding the hold delay after routing cost more setup than the inputs had. Release 1.3 keeps release 1.2's method, hold repaired in the clock stage on the built tree and the SLVT swap in the ECO. Moving the ECO's swap as it stands into the clock stage of the final build left a stream input at +3.7 ps of hold at FF after the ECO, under its 15 ps margin, and 5.7 ps less setup (run 024), so it was not taken.
+     - runs 022 to 024, the stream port figures of ``make flat-timing``
    * - E4
      - The README's paragraph on the hand-off views is long.
      - low

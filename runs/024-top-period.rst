@@ -182,3 +182,27 @@ windows, the draws overlap: with the release run's own draw, the top's 14 draws 
 top's own standard cells, 123 mostly over a tile and 132 mostly over an SRAM. A tile's own layout is covered by
 the tile's draws, so what no draw has checked is the top's standard cells in those 66 windows and the top's
 wires over the tiles and SRAMs in the rest; ``make metal-width`` covers its two rules there.
+
+The stream gates' SLVT swap in the clock stage
+----------------------------------------------
+
+Finding E3 asks for the stream registers' clock to be brought forward in the clock stage rather than in the
+timing ECO. On the release run's build, the ECO's swap (the SLVT cell on the buffers between each stream gate
+and its registers) was moved as it stands into the clock stage, before its setup and hold repair, and the top
+was built again from the clock stage at 714 ps in a scratch copy. Both gates qualified there on estimated
+wires (-42.5 and -36.8 ps of stream hold at FF before the repair) and took 25 SLVT buffers. Stage figures,
+the flow's own (setup at SS and hold at FF, ps):
+
+==================  ======================  ======================
+Stage               swap in the ECO (023)   swap in the clock stage
+==================  ======================  ======================
+clock tree          +11.8, +20.0            +9.4, +20.0
+global route        +0.7, +19.6             +9.3, +19.0
+detailed route      +15.4, +14.6            +30.7, +6.7
+timing ECO          +20.6, +15.6            +14.9, +3.7
+==================  ======================  ======================
+
+The routed stream inputs came out short of hold (``activation_data[209]``, +3.7 ps at FF after the ECO,
+under its 15 ps margin), since the clock stage's hold repair had put in fewer buffers against the earlier
+clock, and the ECO's trim of the mean then stepped trunk level 2 to RVT. Setup after the ECO fell by 5.7 ps.
+The build was not taken, and E3 stays open.

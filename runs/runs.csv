@@ -54,3 +54,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 024,a503502,wragby_ssa,release run on a clean clone (FAIL: open period goal alone),9.5,0.0,16.4,n/a,0,4630.3,34951
 024,de283bb,ssa_tile,release run on a clean clone on a fresh machine (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
 024,de283bb,wragby_ssa,release run on a clean clone on a fresh machine (FAIL: open period goal alone),9.5,0.0,16.4,n/a,0,4630.3,34951
+024,0fefb35+swap,wragby_ssa,timing ECO at 714 ps with the stream SLVT swap in the clock stage (flow; not taken),14.9,0.0,3.7,n/a,0,4564.2,34355
