@@ -206,3 +206,5 @@ The routed stream inputs came out short of hold (``activation_data[209]``, +3.7 
 under its 15 ps margin), since the clock stage's hold repair had put in fewer buffers against the earlier
 clock, and the ECO's trim of the mean then stepped trunk level 2 to RVT. Setup after the ECO fell by 5.7 ps.
 The build was not taken, and E3 stays open.
+
+``.ci/run`` passed again on a clean clone of 0fefb35 under an empty environment and home, in 642 s, with the build above beside it for part of the run.

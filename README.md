@@ -56,7 +56,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (1,235 s on a clean clone of de283bb) |
+| `.ci/run` | the test command: `make ci` from an empty home (642 s on a clean clone of 0fefb35) |
 | `make ci` | the function checks of both levels, the tile to its final layout, the top through its timing ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, the timing ECOs included, then the sign-off command on `ssa_tile` and `wragby_ssa`, and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, the comparison of both LEFs with release 1.2's pins, then `make handoff-check` |
