@@ -206,7 +206,7 @@ These findings came from the review of release 1.0 (run 015). Release 1.1 takes 
    * - D4
      - The DRC deck draws a sample of windows, and only two rules are checked over the rest.
      - medium
-     - The deck was run on release 1.1's GDS with other draws, seeds 1 to 4 for the top and 1 and 2 for the tile. Every draw found no judged marker (214 of 1,066 windows a draw at the top, 36 of 63 in the tile). The top's draws were run again on run 017's layout, which the ECO changed, with the same result. On release 1.3's final layouts, seeds 1 to 13 of the top and 1 to 7 of the tile found no judged marker either; with each level's own draw they reached every window of the tile and about 745 of the top's 1,066, and 66 windows over the top's own standard cells were not drawn (run 024).
+     - The deck was run on release 1.1's GDS with other draws, seeds 1 to 4 for the top and 1 and 2 for the tile. Every draw found no judged marker (214 of 1,066 windows a draw at the top, 36 of 63 in the tile). The top's draws were run again on run 017's layout, which the ECO changed, with the same result. On release 1.3's final layouts, seeds 1 to 17 of the top and 1 to 7 of the tile found no judged marker either; with each level's own draw they reached every window of the tile and about 800 of the top's 1,066, and 57 windows over the top's own standard cells were not drawn (run 024).
      - ``runs/016-release-1.1.rst``, ``runs/017-release-1.1-sign-off.rst``, ``runs/024-top-period.rst``
    * - D5
      - The specification said that ``COLUMNS`` of 2 or 3 is accepted, but only the tile elaborates at those values.

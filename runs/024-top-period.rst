@@ -168,19 +168,19 @@ More DRC draws
 The deck draws a sample of each level's 10 um windows (214 of the top's 1,066, 36 of the tile's 63), and
 ``--seed`` draws others. On the final layouts of the release run above, each level's ``drc`` check was run
 again alone, in a folder of its own, for each seed: ``signoff run signoff/wragby_ssa.toml --only drc --seed
-N`` for N = 1 to 13, and the same for the tile for N = 1 to 7.
+N`` for N = 1 to 17, and the same for the tile for N = 1 to 7.
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed     (each of the 13 draws of the top and the 7 of the tile)
+   PASS  drc          3 of 3 items passed     (each of the 17 draws of the top and the 7 of the tile)
    note: the deck ran on 214 of the die's 1066 windows; --seed draws others
-   note: 141272 to 146431 markers lie in 16 rules that stock blocks break too, and are not judged
+   note: 141272 to 147048 markers lie in 16 rules that stock blocks break too, and are not judged
 
 No draw found a judged marker. Counted by the place of each drawn window's shapes in a grid of the die's
-windows, the draws overlap: with the release run's own draw, the top's 14 draws reached about 745 of its
-1,066 windows and the tile's 8 draws all 63. Of the about 320 top windows not drawn, 66 lie mostly over the
-top's own standard cells, 123 mostly over a tile and 132 mostly over an SRAM. A tile's own layout is covered by
-the tile's draws, so what no draw has checked is the top's standard cells in those 66 windows and the top's
+windows, the draws overlap: with the release run's own draw, the top's 18 draws reached about 800 of its
+1,066 windows and the tile's 8 draws all 63. Of the about 270 top windows not drawn, 57 lie mostly over the
+top's own standard cells, 81 mostly over a tile and 130 mostly over an SRAM. A tile's own layout is covered by
+the tile's draws, so what no draw has checked is the top's standard cells in those 57 windows and the top's
 wires over the tiles and SRAMs in the rest; ``make metal-width`` covers its two rules there.
 
 The stream gates' SLVT swap in the clock stage

@@ -90,7 +90,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 - 1.5 GHz is not met at the block. The tile meets 666 ps; the top's best routed layout meets 695 ps, and 666 ps is 29 ps beyond it. The top is built at 714 ps and signed off at 695 ps, since no build at a shorter period routed and closed (run 023).
 - The stream inputs' hold is still repaired in the clock stage on estimated wires, and the stream gates' SLVT swap is in the timing ECO (finding E3). Release 1.3 tried both on extracted wires and in the clock stage, and neither converged (runs 022 to 024).
 - The status crossing's load-enable mutant is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The sign-off's mutant check still counts it as a survivor (19 of 20 control mutants caught). The tile's five survivors on the window's half pointer stand as `tb/README.rst` explains. The bench is locked, so neither can get a better test in this release.
-- The top's DRC deck draws a sample of windows a run. On the final layouts, 13 more draws of the top and 7 of the tile found no judged marker (run 024): together they reached every window of the tile and about 745 of the top's 1,066. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked in the top's other windows, 66 of them over its own standard cells.
+- The top's DRC deck draws a sample of windows a run. On the final layouts, 17 more draws of the top and 7 of the tile found no judged marker (run 024): together they reached every window of the tile and about 800 of the top's 1,066. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked in the top's other windows, 57 of them over its own standard cells.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
 - Under `--release` an open item fails, so the release run ends with the top's SIGNOFF FAIL on its period goal alone, where a plain run gives SIGNOFF OPEN.
 - The top's own logic and the tile are well below the requirements' estimates (13,160 and 21,988 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
