@@ -265,8 +265,12 @@ top-equiv: $(top_dir)/eco.def
 		EQUIV_MACRO_LIBS="$(filter-out %ssa_tile_ss.lib,$(top_macro_libs))" \
 		$(call prove,wragby_ssa,$(top_dir)/equiv,$(top_dir)/eco.v,$(top_dir)/stages,$(top_files))
 
+# The reset_fabric run must have held the tear model (tb/README.rst, section Fabric reset at an edge).
 top-sim:
 	$(call simulate,designs/wragby_ssa.json,tb/top/wragby_ssa.f,$(top_dir)/sim)
+	@grep -q 'reset_fabric_edges: hresetn next to the edges of a command, tear model bound' \
+		'$(top_dir)/sim/test=reset_fabric,then=reset_fabric_edges.log' \
+		|| { echo "top-sim: the reset_fabric run did not hold the tear model"; exit 1; }
 
 top-picture: $(top_dir)/final.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=wragby_ssa FLOW_STAGE=final BUILD_DIR=$(top_dir) openroad -no_splash -exit flow/lib/picture.tcl

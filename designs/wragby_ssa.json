@@ -81,7 +81,7 @@
       "+test=saturation",
       "+test=nan",
       "+test=reset_compute",
-      "+test=reset_fabric"
+      "+test=reset_fabric +then=reset_fabric_edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,3 +30,4 @@ tb/top/ssa_ref_pkg.sv
 tb/top/ssa_engine_pkg.sv
 tb/top/wragby_ssa_tb.sv
 tb/top/crossing_checks.sv
+tb/top/reset_tear.sv

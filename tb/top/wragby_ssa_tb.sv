@@ -1934,6 +1934,142 @@ module wragby_ssa_tb;
 
 
   // ------------------------------------------------------------------
+  // hresetn falling next to the edges of a command
+
+  // tb/top/reset_tear.sv, in the simulator's runs only, sets tear_model_present and
+  // tears the slave's reset while tear_enable is set (tb/README.rst)
+  bit tear_enable = 0;
+  bit tear_model_present = 0;
+  int tear_count = 0;
+
+  // A layer of K = 48, clear and drain, one tile, as LAYER and TILES hold it.
+  // hresetn falls 25 ps before the hclk edge fall_edge edges after the one that
+  // ends the address phase of a write to COMMAND. With behind set, the same
+  // layer was queued by the command just before, so this one waits for the
+  // crossing. A command whose address phase was cut (fall_edge 0) is never
+  // queued; one in its data phase is queued as written or not at all.
+  task automatic fabric_reset_near_command(input bit behind, input int fall_edge);
+    bit error, in_reset, busy, may_queue, cut;
+    int waits, queued, polls, done_before, weights_before, activations_before, results_before, ran, base;
+    int layer_weights, layer_activations, layer_results;
+    logic [31:0] value;
+    string where, outcome, kind;
+    kind = "to an idle crossing";
+    if (behind) kind = "behind another";
+    where = $sformatf("reset_fabric_edges: hresetn 25 ps before edge %0d of a command %s", fall_edge, kind);
+    may_queue = fall_edge > 0;
+    base = behind ? 1 : 0;
+    layer_weights = 4 * 8 * 3;
+    layer_activations = 4 * 3;
+    layer_results = TILE_BEATS;
+    done_before = done_count;
+    weights_before = weight_beats_taken;
+    activations_before = activation_beats_taken;
+    results_before = result_beats_taken;
+
+    for (int layer = 0; layer <= base; layer++) begin
+      model.stage_random(3, 0, 1, 20, 0);
+      model.commit(3, 0, 1, 1, 1);
+    end
+    ahb_write(ADDRESS_LAYER, model.pending_layer_word[0]);
+    ahb_write(ADDRESS_TILES, model.pending_layer_tiles[0]);
+    if (behind) begin
+      ahb_command(error, waits);
+      check_count++;
+      if (error) fail($sformatf("%s: the first command answered ERROR", where));
+      commands_issued++;
+      void'(model.pending_layer_word.pop_front());
+      void'(model.pending_layer_tiles.pop_front());
+    end
+    commands_issued++;
+    void'(model.pending_layer_word.pop_front());
+    void'(model.pending_layer_tiles.pop_front());
+
+    tear_enable = 1;
+    fork
+      ahb_command(error, waits);
+      begin
+        // the address phase is driven a quarter period after the edge before the one that ends it
+        wait (ahb_hsel === 1'b1 && ahb_htrans === HTRANS_NONSEQ && ahb_haddr === ADDRESS_COMMAND);
+        #(0.75 * hclk_period - 0.025 + fall_edge * hclk_period);
+        hresetn = 1'b0;
+        fabric_checks = 0;
+      end
+    join
+    cut = ahb_aborted;
+    outcome = cut ? "cut by hresetn" : (error ? "ERROR" : "OKAY");
+    hclk_idle(3);
+    tear_enable = 0;
+    hresetn = 1'b1;
+    ahb_read(ADDRESS_LAYER, value);
+    fabric_checks = 1;
+    expect_equal("LAYER after hresetn", value, 0);
+
+    // wait out the answer, the status lag and the layers, then the results
+    hclk_idle(32);
+    polls = 0;
+    do begin
+      hclk_idle(8);
+      read_status(in_reset, busy, queued);
+      read_done();
+      polls++;
+    end while (busy && polls < 400);
+    ran = done_count - done_before - base;
+    polls = 0;
+    while (model.expected_beats.size() > (ran == 1 ? 0 : layer_results) && polls < 400) begin
+      hclk_idle(4);
+      polls++;
+    end
+    check_count++;
+    if (busy) begin
+      fail($sformatf("%s: engine still busy, DONE %0d, %0d weight and %0d activation beats taken", where, done_count,
+                     weight_beats_taken - weights_before, activation_beats_taken - activations_before));
+    end else if (ran == 1) begin
+      $display("%s (%s): queued and run", where, outcome);
+      if (!may_queue) fail($sformatf("%s: a command cut in its address phase was queued", where));
+      if (model.expected_beats.size() != 0 || model.weight_queue.size() != 0 || model.activation_queue.size() != 0)
+        fail($sformatf("%s: layer ran with %0d weight, %0d activation and %0d result beats left", where,
+                       model.weight_queue.size(), model.activation_queue.size(), model.expected_beats.size()));
+    end else if (ran == 0) begin
+      $display("%s (%s): not queued", where, outcome);
+      if (queued != 0 || weight_beats_taken - weights_before != base * layer_weights ||
+          activation_beats_taken - activations_before != base * layer_activations ||
+          result_beats_taken - results_before != base * layer_results ||
+          model.weight_queue.size() != layer_weights || model.activation_queue.size() != layer_activations)
+        fail($sformatf("%s: queued %0d; %0d weight, %0d activation and %0d result beats moved, %0d and %0d left, for %0d layers",
+                       where, queued, weight_beats_taken - weights_before, activation_beats_taken - activations_before,
+                       result_beats_taken - results_before, model.weight_queue.size(), model.activation_queue.size(), base));
+      if (!cut && !error) fail($sformatf("%s: command answered OKAY and never run", where));
+      commands_issued--;
+      flush_request = 1;
+      model.clear_plan();
+      clk_cycles(2);
+    end else begin
+      fail($sformatf("%s: DONE moved by %0d, expected %0d or %0d", where, done_count - done_before, base, base + 1));
+    end
+  endtask
+
+  // hresetn 25 ps before each of the first hclk edges of a command, to an idle
+  // crossing and behind another command, whose crossing becomes idle in that
+  // span. A torn edge that ends an address phase starts a command about one
+  // time in eleven, so the cut address phase comes 64 times.
+  task automatic test_reset_fabric_edges();
+    int tries;
+    $display("reset_fabric_edges: hresetn next to the edges of a command, tear model %s",
+             tear_model_present ? "bound" : "absent (every flip-flop takes the reset at one edge)");
+    tries = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int fall_edge = 0; fall_edge < 10; fall_edge++) fabric_reset_near_command(0, fall_edge < 8 ? 0 : fall_edge - 7);
+      for (int fall_edge = 0; fall_edge < 8; fall_edge++) fabric_reset_near_command(1, fall_edge);
+      tries += 18;
+    end
+    check_count++;
+    if (tear_model_present && tear_count != tries)
+      fail($sformatf("reset_fabric_edges: the tear model tore %0d edges, expected %0d", tear_count, tries));
+    $display("reset_fabric_edges: %0d falls of hresetn, %0d edges torn by the tear model", tries, tear_count);
+  endtask
+
+  // ------------------------------------------------------------------
   // narrow reads
 
   // word that a read of each offset returns
@@ -2173,6 +2309,7 @@ module wragby_ssa_tb;
       "nan": test_nan();
       "reset_compute": test_reset_compute();
       "reset_fabric": test_reset_fabric();
+      "reset_fabric_edges": test_reset_fabric_edges();
       "narrow_reads": test_narrow_reads();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
