@@ -87,7 +87,7 @@ The minimum length of each reset is given in the specification (section *Clocks,
 Scan
 ----
 
-The macro has nine scan chains of mux-D flip-flops. Hold ``test_mode`` at 1 and ``scan_en`` at 1 through the shift, with ``clk`` and ``hclk`` at 10 ns. ``test_mode`` opens every clock gate and bypasses the reset synchronizer. In functional mode both are 0.
+The macro has nine scan chains of mux-D flip-flops. Hold ``test_mode`` at 1 and ``scan_en`` at 1 through the shift, with ``clk`` and ``hclk`` at 10 ns. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset synchronizer. In functional mode both are 0.
 
 =======  ========  ================================================================  ==================================
 Chain    Clock     Path from ``scan_in[k]`` to ``scan_out[k]``                       Flip-flops

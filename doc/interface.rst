@@ -24,7 +24,7 @@ Port                Dir    Width  Description
 ``scan_out``        out    9      scan chain outputs
 ==================  =====  =====  ===========================================================
 
-Both resets may be asserted asynchronously and must be released synchronously to their own clock. Until the compute domain has entered reset, two or three ``clk`` edges after ``rst_n`` falls, the stream handshake outputs hold their power-up state and must be ignored. Each must stay low for as long as :doc:`specification` requires under "Clocks, resets and crossings". Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
+Both resets may be asserted asynchronously and must be released synchronously to their own clock. Until the compute domain has entered reset, two or three ``clk`` edges after ``rst_n`` falls, the stream handshake outputs hold their power-up state and must be ignored. In a compute reset the stream handshake outputs are low at every ``clk`` edge from the fourth after ``rst_n`` falls (the fifth if its synchronizer resolves late) to the third after it rises, and a beat taken at an earlier edge is discarded. Each must stay low for as long as :doc:`specification` requires under "Clocks, resets and crossings". Scan chains 0 to 7 are on ``clk`` and chain 8 on ``hclk``.
 
 Activation stream (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,18 +97,20 @@ Offset  Name          Access  Fields
 0x14    ``DONE``      RO      15:0 layers completed since the compute domain left reset
 ======  ============  ======  ==================================================================
 
+Bits outside the fields read as zero, and writes to them are ignored.
+
 ``LAYER`` and ``TILES`` reset to zero with ``hresetn``.
 
 A read of ``COMMAND`` returns zero with OKAY and no wait state, at every size that a read may have, and has no other effect.
 
 ``ID`` names the register map, not the speed grade. Releases 1.2 and 1.3 both read version 0x02, since they have the same registers and behaviour at every port. A part's speed grade is given by its documents, not by a register (:doc:`specification`, section "Port budgets").
 
-``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. A layer counts as done, and leaves ``queued``, in the cycle in which its last pass ends, so up to 22 cycles before the last result beat of its last output tile is offered. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
+``in_reset`` is 1 while the compute domain is in reset as seen from ``hclk``. ``in_reset`` follows ``rst_n`` two or three ``hclk`` edges after each of its edges. ``busy`` is 1 while a layer is queued or running. ``queued`` counts the layers that are queued or running (0 to 2). ``DONE`` counts modulo 2^16. A layer counts as done, and leaves ``queued``, in the cycle in which its last pass ends, so before the results of its last output tile are offered. ``busy``, ``queued`` and ``DONE`` are copies of compute-domain state. They lag it by at most 16 ``hclk`` cycles, return to zero with ``rst_n``, and are not changed by ``hresetn`` alone.
 
 Layer commands
 ~~~~~~~~~~~~~~
 
-A write to ``COMMAND`` takes the values of ``LAYER`` and ``TILES`` at its data phase and offers them to the compute domain. The slave holds ``ahb_hreadyout`` low until the compute domain has answered, which takes up to 12 ``hclk`` cycles. The answer is one of the following.
+A write to ``COMMAND`` takes the values of ``LAYER`` and ``TILES`` at its data phase and offers them to the compute domain. The slave holds ``ahb_hreadyout`` low until the compute domain has answered, for at most 12 wait states. The answer is one of the following.
 
 - OKAY: the layer is queued. It will run after the layers queued before it.
 - ERROR: the layer is refused and nothing is queued. This happens when the compute domain is in reset or enters reset before it answers, when two layers are already queued, or when the layer is invalid.
@@ -122,8 +124,10 @@ Resets of one domain
 
 A reset of one domain leaves the other working.
 
-- ``rst_n`` alone discards every queued and running layer, all data in the buffers, the accumulators' contents and all results not yet taken. The streams' ready and valid outputs are low while the compute domain is in reset. Beats taken before the reset are discarded with the rest. The AHB side reports ``in_reset`` and refuses commands with ERROR. After the reset the engine is idle, and ``DONE`` is zero.
+- ``rst_n`` alone discards every queued and running layer, all data in the buffers, the accumulators' contents and all results not yet taken. The streams' ready and valid outputs are low while the compute domain is in reset. Beats taken before the reset are discarded with the rest. The AHB side reports ``in_reset`` and refuses commands with ERROR. After the reset the engine is idle, and ``DONE`` is zero. A sender must drop valid when ``rst_n`` is asserted, since a beat still offered when the compute domain leaves reset is taken as a beat of the next layer.
 - ``hresetn`` alone resets ``LAYER``, ``TILES`` and the AHB slave. A command whose write was in its data phase when ``hresetn`` asserted is either queued as written or not queued at all. The compute domain keeps running its layers and the streams keep flowing. ``STATUS`` and ``DONE`` read the compute domain's state in the first transfer after the reset.
+
+You may stop ``hclk`` while no AHB transfer is in progress, and ``clk`` once a ``STATUS`` read has shown busy 0, with no ``COMMAND`` written until ``clk`` runs again. After ``hclk`` restarts, the 16-cycle lag of ``STATUS`` and ``DONE`` counts from the restart.
 
 In the first cycle after either reset ends, the port behind it serves a transfer. The first AHB transfer after ``hresetn`` rises is served. A command written then may see wait states while a command from before the reset is still being answered.
 
@@ -167,9 +171,9 @@ activation beats before any layer             not accepted, ``activation_ready``
 Latency
 ~~~~~~~
 
-With the engine idle, the layer's weights loaded and ``result_ready`` high, the first result beat of an output tile is offered exactly P x K/2 + 20 cycles after the cycle in which the last beat of its activation tile is taken. P is 1 for a sparse layer and 2 for a dense one.
+With the engine idle, the layer's last weight beat taken at least 10 cycles before the last beat of the activation tile and ``result_ready`` high, the first result beat of an output tile is offered exactly P x K/2 + 20 cycles after the cycle in which the last beat of its activation tile is taken. P is 1 for a sparse layer and 2 for a dense one.
 
-In steady state a sparse layer of K = 256 gives one output tile every 128 cycles and a dense one every 256 cycles.
+In steady state a sparse layer of K = 256 gives one output tile every 128 cycles and a dense one every 256 cycles. A layer of another K gives one output tile every P x K/2 cycles, or every 16 x ``COLUMNS`` + 8 cycles if it drains and that is longer.
 
 Tile ports
 ----------
@@ -206,6 +210,6 @@ With ``window_swap`` high, each row-0 PE takes its shadow block as its active bl
 
 A weight write in cycle w (``weight_valid`` high) writes ``weight_block`` into the shadow block of slot ``weight_pe`` at the end of cycle w. A write to a slot at or above 2 x ``COLUMNS`` is ignored.
 
-The column sums of the window write in cycle t land in the accumulator entry of ``accum_pixel`` in cycle t + 6. A drain read in cycle t + 7 includes them, and one in cycle t + 6 does not. With ``accum_clear`` high, the sum replaces the entry and its NaN flag instead of adding to them.
+The column sums of the window write in cycle t land in the accumulator entry of ``accum_pixel`` in cycle t + 6. A drain read in cycle t + 7 includes them, and one in cycle t + 6 does not. With ``accum_clear`` high, the sum replaces the entry and its NaN flag instead of adding to them. Window writes with the same ``accum_pixel`` must be at least two cycles apart, since the read-modify-write of an entry has no bypass.
 
-A drain read in cycle d (``drain_valid`` high) reads every column's entry of ``drain_pixel`` as it stands at the start of cycle d. The converted results are on ``drain_result`` with ``drain_result_valid`` high in cycle d + 3. ``drain_result_valid`` is low in all other cycles, and ``drain_result`` then holds its last value. Its register has no reset, so ``drain_result`` is undefined from a reset until the first drain read after it is presented.
+A drain read in cycle d (``drain_valid`` high) reads every column's entry of ``drain_pixel`` as it stands at the start of cycle d. The converted results are on ``drain_result`` with ``drain_result_valid`` high in cycle d + 3. ``drain_result_valid`` is low in all other cycles, and ``drain_result`` then holds its last value. Its register has no reset, so ``drain_result`` is undefined from a reset until the first drain read after it is presented. A reset in cycle r discards the drain reads in flight, and ``drain_result_valid`` is low from cycle r + 1.

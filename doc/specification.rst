@@ -18,7 +18,7 @@ exponent e > 0    (-1)^s x (8 + m) x 2^(e-10)
 0x7F, 0xFF        NaN
 ================  ===========================================================
 
-So every value is an integer significand of 4 bits (0 to 15) times 2^(E-10), where E = max(e, 1). The product of two values is a significand of up to 8 bits times 2^(Ea+Eb-20). Its least significant bit is at least 2^-18, so every product is exact as a signed fixed-point number with an LSB of 2^-18. Its magnitude is below 225 x 2^28, so it fits 36 bits and a sign. Zero of either sign gives a zero product. A product with a NaN operand is NaN.
+So every value is an integer significand of 4 bits (0 to 15) times 2^(E-10), where E = max(e, 1). The product of two values is a significand of up to 8 bits times 2^(Ea+Eb-20). Its least significant bit is at least 2^-18, so every product is exact as a signed fixed-point number with an LSB of 2^-18. Its magnitude is below 225 x 2^28, so it fits 36 bits and a sign. A product with a NaN operand is NaN, also when the other operand is zero, and any other product with a zero operand is zero.
 
 Sums are 48-bit two's complement with an LSB of 2^-18, from -2^47 to 2^47 - 1 (about plus and minus 2^29). Each accumulation is exact and then saturates to that range. Every sum carries a NaN flag, which is the OR of the flags of all that was added into it since it was last cleared.
 
