@@ -23,9 +23,10 @@ set_clock_uncertainty -setup 35 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # test controls held off
-# Functional mode never shifts, so scan_en is 0 and the scan muxes pass functional data.
+# Functional mode never shifts, so scan_en is 0: the scan muxes pass functional data and every clock gate follows
+# its own enable.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode keeps the reset synchronizers and clock gates in use, so test_mode is 0.
+# Functional mode keeps the rst_n synchronizer in use, so test_mode, which only bypasses it, is 0.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
@@ -77,12 +78,26 @@ set_output_delay {*}$compute -min 0 $compute_scan_outputs
 
 # AHB-Lite interface on hclk
 set fabric [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata* hresetn}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fabric -max 690 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 690 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# fabric reset
+# hresetn is released synchronously to hclk, so that the slave serves a transfer in the first cycle after it: it
+# has the AHB-Lite inputs' budget, which times its rise.
+set_input_delay {*}$fabric -max 690 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# Its fall may come at any time (AMBA AHB-Lite specification, section on reset). At the first hclk edge after a fall
+# some of the slave's flip-flops may take the reset and the others their next value; the slave starts no command
+# from such an edge (rtl/top/ahb_regs.sv, tested by +test=reset_fabric_edges with the tear model of tb/README.rst),
+# provided that every flip-flop takes the fall by the edge after. One hclk period therefore bounds the fall, in
+# place of the budget above.
+set_max_delay 1250 -ignore_clock_latency -fall_from [get_ports hresetn]
+# The fall has no fixed relation to hclk, so it has no hold requirement.
+set_false_path -hold -fall_from [get_ports hresetn]
 
 # scan chain 8 on hclk
 # As on clk, 10% of the period (125 ps) goes to the tester's side.

@@ -11,7 +11,8 @@ set_clock_uncertainty -hold 10 [get_clocks hclk]
 # shift controls
 # This mode times the shift alone, with every scan flop loading its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds test mode through the shift, which opens the clock gates and bypasses the reset synchronizer.
+# The tester holds test mode through the shift, which bypasses the rst_n synchronizer; scan_en, held at 1 above,
+# opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -54,12 +55,23 @@ set_output_delay {*}$compute -min 0 $compute_outputs
 
 # tester interface on hclk
 set fabric [at_mean_arrival hclk]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata* hresetn scan_in[8]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata* scan_in[8]}]
 set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[8]}]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# fabric reset
+# As in functional mode, hresetn is released synchronously to hclk and may fall at any time. The tester's budget
+# times its rise.
+set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# Its fall keeps the functional bound of one hclk period (1250 ps, constraints/wragby_ssa.func.sdc), since its wires
+# are the same in this mode.
+set_max_delay 1250 -ignore_clock_latency -fall_from [get_ports hresetn]
+# The fall has no fixed relation to hclk, so it has no hold requirement.
+set_false_path -hold -fall_from [get_ports hresetn]
 
 # compute-domain reset
 # In test mode rst_n bypasses its synchronizer, but the tester still changes it with no fixed relation to the

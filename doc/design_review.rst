@@ -81,8 +81,8 @@ Second review
    * - S1
      - ``hresetn`` clears the configuration while a command is crossing, and the compute domain captures reset values.
      - high
-     - The command bank has no reset and changes only while the handshake is idle. Its request is not reset by ``hresetn``.
-     - top bench ``test=reset_fabric``
+     - The command bank has no reset and changes only while the handshake is idle. Its request is not reset by ``hresetn``. Since ``hresetn`` may fall at any time, the slave starts a command only from the second cycle of its data phase, with every flip-flop of its command state away from its reset value, and takes the fields from copies of ``LAYER`` and ``TILES`` that have no reset, so a fall that some of its flip-flops take one edge late starts no command from torn fields and none whose address phase it cut (specification, Clocks, resets and crossings).
+     - top bench ``test=reset_fabric``; ``test=reset_fabric,then=reset_fabric_edges``, whose falls of ``hresetn`` the simulator's runs tear with ``tb/top/reset_tear.sv``
    * - S2
      - The two domains can disagree on whether both are in reset, which creates a command that nobody wrote.
      - high

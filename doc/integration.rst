@@ -70,7 +70,8 @@ Ports                                      Clock         Budget outside the macr
 ``result_valid``, ``result_data``
 ``scan_in[0]`` to ``[7]``, ``scan_en``,    ``clk``       70 ps each way
 ``test_mode``, ``scan_out[0]`` to ``[7]``
-``ahb_*``, ``hresetn``                     ``hclk``      690 ps each way
+``ahb_*``                                  ``hclk``      690 ps each way
+``hresetn``                                ``hclk``      rise 690 ps; fall asynchronous, at most 1,250 ps to the slave
 ``scan_in[8]``, ``scan_out[8]``            ``hclk``      125 ps each way
 ``rst_n``                                  none          asynchronous, at most 695 ps to its synchronizers
 =========================================  ============  =================================================
@@ -80,7 +81,7 @@ In the SDC the budgets count from the clock arrival at one register of the top, 
 Resets
 ------
 
-Both resets are active low. You may assert each asynchronously, and you must release each synchronously to its own clock with that clock running. ``rst_n`` enters a two-stage synchronizer on ``clk``, so the compute domain enters reset two or three ``clk`` edges after ``rst_n`` falls and leaves it two edges after it rises. The tiles take their reset from the top's distribution registers a few cycles later. ``hresetn`` reaches the AHB-Lite slave with no added stage, so a transfer in the first ``hclk`` cycle after its release is served. In test mode the ``rst_n`` synchronizer is bypassed.
+Both resets are active low. You may assert each asynchronously, and you must release each synchronously to its own clock with that clock running. ``rst_n`` enters a two-stage synchronizer on ``clk``, so the compute domain enters reset two or three ``clk`` edges after ``rst_n`` falls and leaves it two edges after it rises. The tiles take their reset from the top's distribution registers a few cycles later. ``hresetn`` reaches the AHB-Lite slave with no added stage, so a transfer in the first ``hclk`` cycle after its release is served. Its fall needs no relation to ``hclk``: a write to ``COMMAND`` whose address phase it cuts is never queued, and one in its data phase is queued as written or not at all. In test mode the ``rst_n`` synchronizer is bypassed.
 
 The minimum length of each reset is given in the specification (section *Clocks, resets and crossings*). The domains may be reset in either order and either one alone, as the interface document describes (section *Resets of one domain*). After ``rst_n`` is released, ``STATUS.in_reset`` reads 0 once the release has crossed to ``hclk``, and commands are accepted from then on.
 

@@ -125,7 +125,7 @@ Resets of one domain
 A reset of one domain leaves the other working.
 
 - ``rst_n`` alone discards every queued and running layer, all data in the buffers, the accumulators' contents and all results not yet taken. The streams' ready and valid outputs are low while the compute domain is in reset. Beats taken before the reset are discarded with the rest. The AHB side reports ``in_reset`` and refuses commands with ERROR. After the reset the engine is idle, and ``DONE`` is zero. A sender must drop valid when ``rst_n`` is asserted, since a beat still offered when the compute domain leaves reset is taken as a beat of the next layer.
-- ``hresetn`` alone resets ``LAYER``, ``TILES`` and the AHB slave. A command whose write was in its data phase when ``hresetn`` asserted is either queued as written or not queued at all. The compute domain keeps running its layers and the streams keep flowing. ``STATUS`` and ``DONE`` read the compute domain's state in the first transfer after the reset.
+- ``hresetn`` alone resets ``LAYER``, ``TILES`` and the AHB slave. A command whose write was in its data phase when ``hresetn`` asserted is either queued as written or not queued at all, and one whose write was only in its address phase is never queued. The compute domain keeps running its layers and the streams keep flowing. ``STATUS`` and ``DONE`` read the compute domain's state in the first transfer after the reset.
 
 You may stop ``hclk`` while no AHB transfer is in progress, and ``clk`` once a ``STATUS`` read has shown busy 0, with no ``COMMAND`` written until ``clk`` runs again. After ``hclk`` restarts, the 16-cycle lag of ``STATUS`` and ``DONE`` counts from the restart.
 

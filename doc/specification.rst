@@ -139,9 +139,9 @@ Clocks, resets and crossings
 
 ``clk`` clocks the tiles, the SRAMs and all datapath logic. ``hclk`` clocks only the AHB-Lite slave, its registers and its side of the crossings.
 
-``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe, so they enter reset one edge after the rest of the domain and leave it three edges later. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served.
+``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe, so they enter reset one edge after the rest of the domain and leave it three edges later. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served. ``hresetn`` may fall at any time, so at the first ``hclk`` edge after a fall some of the slave's flip-flops may take the reset and the others their next value, and at the edge after that all take it. The slave therefore starts a command only from the second cycle of its data phase on, and only while every flip-flop of the command's state is away from its reset value: the phase, the flag of that second cycle, the data phase's address and ``ahb_hreadyout``. It takes the layer's fields from copies of ``LAYER`` and ``TILES`` that follow the registers one cycle behind and have no reset. A command whose address phase ends at a torn edge is never started, since its second cycle begins at the edge that resets the whole slave, and a command in its data phase is started with the fields that the registers held before the fall, or not at all.
 
-``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle. Every register with a reset takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.78 ns at 695 ps) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
+``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle, which always holds one edge that samples it low at every flip-flop of the slave. Every register that ``rst_n`` resets takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.78 ns at 695 ps) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
 
 A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
 
@@ -212,6 +212,7 @@ The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps 
 Bound                              Figure            Derivation
 =================================  ================  ===================================================================
 ``rst_n`` to its synchronizers     695 ps            one ``clk`` period, in the functional and shift modes
+fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period, in both modes, with no hold check; its rise has the AHB-Lite budget
 command and status crossings       695 ps            one ``clk`` period in both directions and in both modes, with no hold check
 scan ports on ``clk``              70 ps             10% of the period for the tester's side
 scan ports on ``hclk``             125 ps            10% of the ``hclk`` period

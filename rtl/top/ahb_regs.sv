@@ -1,14 +1,28 @@
 // AHB-Lite slave and registers, on hclk
 //
-// hresetn is the slave's synchronous reset, with no added stage. Transfers are
-// taken in the cycle of their address phase (hsel, hready and NONSEQ or SEQ).
-// A read of hsize 0, 1 or 2 returns the whole register word. Any other read,
-// and a write whose hsize is not 2, gets the two-cycle ERROR response. Reads
-// and writes of registers have no wait state; a write lands at the end of its
-// data phase. A write to COMMAND holds hreadyout low: it waits for the command
-// crossing to be idle, is refused with ERROR if the compute domain is in reset
-// or the layer is invalid, else offers LAYER and TILES to the compute domain
-// and answers with its outcome. hreadyout and hresp come from flip-flops.
+// hresetn is the slave's synchronous reset, with no added stage, so that a
+// transfer in the first cycle after its release is served. Transfers are taken
+// in the cycle of their address phase (hsel, hready and NONSEQ or SEQ). A read
+// of hsize 0, 1 or 2 returns the whole register word. Any other read, and a
+// write whose hsize is not 2, gets the two-cycle ERROR response. Reads and
+// writes of registers have no wait state; a write lands at the end of its data
+// phase. A write to COMMAND holds hreadyout low: it waits one cycle and then
+// for the command crossing to be idle, is refused with ERROR if the compute
+// domain is in reset or the layer is invalid, else offers the layer to the
+// compute domain and answers with its outcome. hreadyout and hresp come from
+// flip-flops.
+//
+// hresetn may fall at any time, so at the first edge after a fall some
+// flip-flops may take the reset and the others their next value; at the edge
+// after that all take it. Starting a command therefore needs its data phase to
+// have lasted one full cycle (command_waited), and every flip-flop of the
+// command's state away from its reset value: the phase, command_waited, the
+// data phase's address and hreadyout. A command whose address phase ends at a
+// torn edge is never started, since command_waited is still low in the cycle
+// after it, and the edge after that resets the slave. The layer's fields come
+// from copies of LAYER and TILES that hresetn does not reset and that follow
+// the registers one cycle behind, so a started command carries the values that
+// the registers held before the fall.
 module ahb_regs #(
   parameter int COLUMNS = 4
 ) (
@@ -71,7 +85,15 @@ module ahb_regs #(
   logic        layer_clear;
   logic        layer_drain;
   logic [15:0] tiles;
-  logic        layer_ok;
+
+  logic        command_waited;
+  logic        command_ready;
+  logic [5:0]  copy_pairs;
+  logic        copy_dense;
+  logic        copy_clear;
+  logic        copy_drain;
+  logic [15:0] copy_tiles;
+  logic        copy_ok;
 
   assign take = ahb_hsel & ahb_hready & ahb_htrans[1];
   // Byte and halfword reads take the whole word, and bits 1:0 stay undecoded
@@ -80,15 +102,19 @@ module ahb_regs #(
   assign ends = (phase == PHASE_IDLE) | (phase == PHASE_READ) | (phase == PHASE_WRITE) |
                 (phase == PHASE_ERROR2) | (phase == PHASE_COMMAND_OK);
 
-  assign layer_ok = (layer_pairs != 6'd0) & (layer_pairs <= 6'd32) &
-                    ~(layer_dense & (layer_pairs > 6'd16)) & (tiles != 16'd0);
+  // The command's state, each flip-flop away from its reset value
+  assign command_ready = (phase == PHASE_COMMAND_IDLE) & command_waited & ~ahb_hreadyout &
+                         (data_phase_addr == OFFSET_COMMAND);
 
-  assign command_start = (phase == PHASE_COMMAND_IDLE) & ~in_reset & command_idle & layer_ok;
-  assign command_pairs = layer_pairs[4:0];
-  assign command_dense = layer_dense;
-  assign command_clear = layer_clear;
-  assign command_drain = layer_drain;
-  assign command_tiles = tiles;
+  assign copy_ok = (copy_pairs != 6'd0) & (copy_pairs <= 6'd32) &
+                   ~(copy_dense & (copy_pairs > 6'd16)) & (copy_tiles != 16'd0);
+
+  assign command_start = command_ready & ~in_reset & command_idle & copy_ok;
+  assign command_pairs = copy_pairs[4:0];
+  assign command_dense = copy_dense;
+  assign command_clear = copy_clear;
+  assign command_drain = copy_drain;
+  assign command_tiles = copy_tiles;
 
   always_comb begin
     phase_next = phase;
@@ -107,7 +133,9 @@ module ahb_regs #(
       case (phase)
         PHASE_ERROR1:       phase_next = PHASE_ERROR2;
         PHASE_COMMAND_IDLE: begin
-          if (in_reset || (command_idle && !layer_ok))
+          if (!command_ready)
+            phase_next = PHASE_COMMAND_IDLE;
+          else if (in_reset || (command_idle && !copy_ok))
             phase_next = PHASE_ERROR1;
           else if (command_idle)
             phase_next = PHASE_COMMAND_ANSWER;
@@ -129,8 +157,11 @@ module ahb_regs #(
       data_phase_addr <= 3'd0;
       ahb_hreadyout   <= 1'b1;
       ahb_hresp       <= 1'b0;
+      command_waited  <= 1'b0;
     end else begin
       phase         <= phase_next;
+      // set from the second cycle of a command's data phase
+      command_waited <= (phase == PHASE_COMMAND_IDLE);
       ahb_hreadyout <= (phase_next != PHASE_ERROR1) & (phase_next != PHASE_COMMAND_IDLE) &
                        (phase_next != PHASE_COMMAND_ANSWER);
       ahb_hresp     <= (phase_next == PHASE_ERROR1) | (phase_next == PHASE_ERROR2);
@@ -157,6 +188,15 @@ module ahb_regs #(
       if (data_phase_addr == OFFSET_TILES)
         tiles <= ahb_hwdata[15:0];
     end
+  end
+
+  // Copies of the layer's fields for the command, one cycle behind, with no reset
+  always_ff @(posedge hclk) begin
+    copy_pairs <= layer_pairs;
+    copy_dense <= layer_dense;
+    copy_clear <= layer_clear;
+    copy_drain <= layer_drain;
+    copy_tiles <= tiles;
   end
 
   // Read data of the data phase

@@ -112,6 +112,7 @@ module fabric_reset_tear (
   logic        hold_layer_clear;
   logic        hold_layer_drain;
   logic [15:0] hold_tiles;
+  logic        hold_command_waited;
 
   string late_bits;
   logic [31:0] mask;
@@ -137,6 +138,7 @@ module fabric_reset_tear (
       `TEAR(layer_clear)
       `TEAR(layer_drain)
       `TEAR(tiles)
+      `TEAR(command_waited)
       wragby_ssa_tb.tear_count++;
       $display("reset tear model: edge at %0.3f ns torn, late bits:%s", $realtime - 0.001, late_bits == "" ? " none" : late_bits);
       @(negedge hclk);
@@ -149,6 +151,7 @@ module fabric_reset_tear (
       release `TEAR_SLAVE.layer_clear;
       release `TEAR_SLAVE.layer_drain;
       release `TEAR_SLAVE.tiles;
+      release `TEAR_SLAVE.command_waited;
     end
   end
 
