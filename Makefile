@@ -32,7 +32,7 @@ endef
 open_stage := flow/lib/open.tcl flow/lib/libraries.tcl flow/lib/constraints.tcl flow/lib/save.tcl
 floorplan_lib := flow/lib/physical.tcl flow/lib/libraries.tcl flow/lib/constraints.tcl flow/lib/save.tcl \
 	flow/lib/floorplan_report.tcl
-place_lib := $(open_stage) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/spare_kinds.tcl flow/lib/spare_sites.py \
+place_lib := $(open_stage) flow/lib/place.tcl flow/lib/near_pins.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/spare_kinds.tcl flow/lib/spare_sites.py \
 	flow/lib/place_report.tcl
 
 all: tile-gds tile-abstract top-gds

@@ -14,6 +14,7 @@ global_placement -timing_driven -density $place_density {*}$place_options
 # stitch the scan chains
 # The chains are stitched into the placed design and only legalized after it: an incremental timing-driven
 # placement here re-spread the top and tripled its buffers (runs/005).
+if {[info exists near_pin_registers]} { source flow/lib/near_pins.tcl }
 if {$scan_chains > 0} { source flow/lib/scan_stitch.tcl }
 
 # repair slew and load, and legalize

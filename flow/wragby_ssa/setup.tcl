@@ -58,6 +58,10 @@ set scan_blocks {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 
 # In this sparse die the placer's own repair passes buffered the long wires of its early, spread-out
 # placements and grew the logic by half or more (runs/005), so repair waits for the legal placement.
 set place_density 0.60
+# Each tile's distribution registers stand beside their tile's pins, with the long wire ahead of them
+# (flow/lib/near_pins.tcl). 30 um leaves nine in ten where global placement puts them (run 025).
+set near_pin_registers {u_dist.g_tile*}
+set near_pin_distance 30
 set place_options {-keep_resize_below_overflow 0}
 
 # spare cells
