@@ -93,8 +93,8 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # Its fall may come at any time (AMBA AHB-Lite specification, section on reset). At the first hclk edge after a fall
 # some of the slave's flip-flops may take the reset and the others their next value; the slave starts no command
 # from such an edge (rtl/top/ahb_regs.sv, tested by +test=reset_fabric_edges with the tear model of tb/README.rst),
-# provided that every flip-flop takes the fall by the edge after. One hclk period therefore bounds the fall, in
-# place of the budget above.
+# provided that every flip-flop takes the fall by the edge after. One hclk period therefore bounds the fall, counted
+# from the edge that the budget above counts from, so that its 690 ps outside the macro are included.
 set_max_delay 1250 -ignore_clock_latency -fall_from [get_ports hresetn]
 # The fall has no fixed relation to hclk, so it has no hold requirement.
 set_false_path -hold -fall_from [get_ports hresetn]

@@ -67,9 +67,9 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # times its rise.
 set_input_delay {*}$fabric -max 3000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-# Its fall keeps the functional bound of one hclk period (1250 ps, constraints/wragby_ssa.func.sdc), since its wires
-# are the same in this mode.
-set_max_delay 1250 -ignore_clock_latency -fall_from [get_ports hresetn]
+# Its fall is bounded by one hclk period of this mode, counted from the edge that the tester's budget counts from,
+# as in functional mode (constraints/wragby_ssa.func.sdc).
+set_max_delay 10000 -ignore_clock_latency -fall_from [get_ports hresetn]
 # The fall has no fixed relation to hclk, so it has no hold requirement.
 set_false_path -hold -fall_from [get_ports hresetn]
 
