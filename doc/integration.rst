@@ -73,7 +73,7 @@ Ports                                      Clock         Budget outside the macr
 ``ahb_*``                                  ``hclk``      690 ps each way
 ``hresetn``                                ``hclk``      rise 690 ps; fall asynchronous, at most 1,250 ps to the slave
 ``scan_in[8]``, ``scan_out[8]``            ``hclk``      125 ps each way
-``rst_n``                                  none          asynchronous, at most 695 ps to its synchronizers
+``rst_n``                                  none          asynchronous, at most 704 ps to its synchronizers
 =========================================  ============  =================================================
 
 In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS, TT and FF at once on the sign-off parasitics, which the SDC names (``-reference_pin``) for every corner. Sign-off picks a register at each corner; in release 1.1 (run 017) the hand-off SDC's register lies within 0.2 ps of the mean at SS and at FF. The tiles' flip-flops don't count: sign-off of the top sees the tiles as blocks, and ``make flat-timing`` names the top's own register in its flat netlist.
@@ -122,7 +122,7 @@ To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one
 ======  ==============  =====  ==========================================================================
 Corner  Compared        Bound  Reason
 ======  ==============  =====  ==========================================================================
-SS      setup and hold  10 ps  1.4% of the 695 ps period and below the 25 ps setup uncertainty, while a
+SS      setup and hold  10 ps  1.4% of the 704 ps period and below the 25 ps setup uncertainty, while a
                                driver counted into the arcs (25 ps) or a view of another corner lies well
                                outside it
 FF      hold            6 ps   the SS bound scaled by the fast corner's delays (the top's clock insertion

@@ -211,9 +211,9 @@ The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps 
 =================================  ================  ===================================================================
 Bound                              Figure            Derivation
 =================================  ================  ===================================================================
-``rst_n`` to its synchronizers     695 ps            one ``clk`` period, in the functional and shift modes
+``rst_n`` to its synchronizers     704 ps            one ``clk`` period, in the functional and shift modes
 fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period, in both modes, with no hold check; its rise has the AHB-Lite budget
-command and status crossings       695 ps            one ``clk`` period in both directions and in both modes, with no hold check
+command and status crossings       704 ps            one ``clk`` period in both directions and in both modes, with no hold check
 scan ports on ``clk``              70 ps             10% of the period for the tester's side
 scan ports on ``hclk``             125 ps            10% of the ``hclk`` period
 shortest ``rst_n``                 4 ``clk`` cycles  2.78 ns holds two ``hclk`` edges 1.25 ns apart
