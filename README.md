@@ -8,6 +8,16 @@ Releases 1.0, 1.1 and 1.2 are commits 6691556, cb892e9 and ef7d6de (tags `releas
 
 Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins and function, with release 1.2's narrow reads moved into the sources. The tile meets 666 ps and signs off. The top does not: after three attempts at its stream ports (runs 022 and 023) its best routed layout, built at 714 ps, meets 695 ps, so it, and with it the block, is timed at 695 ps (run 024), and the top's 666 ps goal is the one open item in `signoff/pending`. **1.5 GHz is not met.** `make signoff SIGNOFF_ARGS=--release` on clean checkouts of a503502 and of de283bb, each on its own machine with an empty build folder, gave **SIGNOFF PASS** for `ssa_tile` (29 checks, every figure equal to the record) and **SIGNOFF FAIL** on its open period goal alone for `wragby_ssa` (30 checks passed, every figure equal to the record), since an open item fails a release run; its `make checks` passed, and so did `make handoff` and its check. The figures below are from that run and from the `--record` runs of the same layouts, beside release 1.2's.
 
+## State of main (commit after c29f0d0)
+
+Main now carries the fabric-reset fix: `hresetn` may fall at any time, and the AHB-Lite slave starts no command from a torn reset (`rtl/top/ahb_regs.sv`; tested by `+test=reset_fabric +then=reset_fabric_edges`, whose falls the simulator's runs tear with `tb/top/reset_tear.sv`). The top was laid out again for it, with each tile's distribution registers placed beside their tile (`flow/lib/near_pins.tcl`), and is timed at **704 ps**, the shortest period at which flat timing on the flow's extraction meets (+0.3 ps; -8.7 ps at 695 ps). The tile is unchanged.
+
+What was run on this layout (run 025, working folder, not a clean checkout):
+
+- `ssa_tile`: SIGNOFF PASS (29 checks, record 14 of 14).
+- `wragby_ssa` at 704 ps, `signoff run --record`: **SIGNOFF FAIL**. 28 checks passed, among them slack (+9.9 ps setup at SS, +15.0 ps hold at FF), clocks, bench, coverage, mutants (all 30 of 30, control 18 of 20), equiv, crossings, drc and lvs. The faults check failed because `make layout-figures` fails on the clean layout: logic cells lie 50.1 to 52.6 um from the nearest spare of a kind, beyond the 50 um reach. The 666 ps goal stays open. `runs/signoff.csv` holds this run's figures.
+- Not run on this layout: the release run, `make checks` (flat timing with sign-off's extraction), `make handoff` and its check, and a clean-checkout `make signoff`. The figures in the tables below are release 1.3's layout at 695 ps (runs 023 and 024), which main no longer builds.
+
 ## Targets and results
 
 Release 1.3's figures are from runs 023 and 024: the release run on a clean checkout of a503502, whose layouts are byte for byte those of run 023 (built from b0bb10e), the release run on a clean checkout of de283bb, which met every recorded figure again, each level's `signoff run --record` on them, and `make checks` at 695 ps. Release 1.2's are from runs 017 and 019, on its tile and its changed top. Spare cells are included in every figure.
