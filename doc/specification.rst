@@ -185,7 +185,7 @@ tie cells              ``TIELOx1``, ``TIEHIx1`` (L)  1 + 1  the group's inputs, 
 
 Every input of a spare is tied low through its group's tie cell, except the set and reset pins of the flip-flop with reset, which are tied high. Outputs are left open. The flip-flops' clock pins are tied too and are not hung on the tree. A spare on a leaf would load the tree, toggle on every edge and have to be balanced, and a tied pin lets one spare serve either clock domain of the top. A fix connects the clock pin to the nearest leaf of the domain that it needs, which moves that leaf's latency by a picosecond or two.
 
-The groups are spread by the logic's own placement. A group is seeded in each square of a grid that holds logic, 22 um in the tile and 60 um at the top, moved to the point that minimizes the farthest distance to the cells it serves, and set down on the nearest logic cell. A group is added while a logic cell is still beyond the site reach (22 um in the tile and 34 um at the top, before legalization), which leaves room for legalization and the buffers of later stages. In the tile the groups stand among the PEs, the window and accumulator register files, the column adders and the control, since these fill the core. At the top they follow the band's logic: the sequencer, the AHB-Lite slave and the crossing, the stream ports, the distribution registers and the drain and staging logic, in the regions of both clocks. The specification's reach is that every logic cell has a spare of each kind within 30 um (Manhattan) in the tile and 50 um at the top, which ``make layout-figures`` reports and checks on the final layout. The top's logic is spread thin around the SRAMs and tiles, so it needs more groups for its cells than the tile, about 1.7% of its placed cells against 1.2% in the tile.
+The groups are spread by the logic's own placement. A group is seeded in each square of a grid that holds logic, 22 um in the tile and 60 um at the top, moved to the point that minimizes the farthest distance to the cells it serves, and set down on the nearest logic cell. A group is added while a logic cell is still beyond the site reach (22 um in the tile and 30 um at the top, before legalization and setup repair), which leaves room for legalization and the buffers of later stages. In the tile the groups stand among the PEs, the window and accumulator register files, the column adders and the control, since these fill the core. At the top they follow the band's logic: the sequencer, the AHB-Lite slave and the crossing, the stream ports, the distribution registers and the drain and staging logic, in the regions of both clocks. The specification's reach is that every logic cell has a spare of each kind within 30 um (Manhattan) in the tile and 50 um at the top, which ``make layout-figures`` reports and checks on the final layout. The top's logic is spread thin around the SRAMs and tiles, so it needs more groups for its cells than the tile, about 1.8% of its placed cells against 1.1% in the tile.
 
 Once legal, the spares are locked in place and marked so that no repair step sizes, moves, removes or uses them. The flip-flops are marked once the clock tree stands, since the tree builder refuses a register that may not be touched. Spares count in every figure of utilization, SLVT share, power and cells. ``make layout-figures`` also gives each level's figures without them and the spares' leakage.
 

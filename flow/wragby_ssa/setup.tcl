@@ -66,12 +66,14 @@ set place_options {-keep_resize_below_overflow 0}
 
 # spare cells
 # The top's logic is spread thin through the band and the channels between the tiles, so a group is seeded in
-# each 60 um square that holds logic, and groups are added until no logic cell lies farther than 34 um from
-# one at placement. Legalization and later buffers took that to about 48 um for the farthest spare of a kind,
-# within the 50 um that a metal fix at the top may run on M2 to M7. That takes about 1.7% of the placed cells,
-# more than the usual 1%, because of that spread.
+# each 60 um square that holds logic, and groups are added until no logic cell lies farther than 30 um from
+# one at placement. The spares are sited before placement's setup repair, whose buffers along long wires can
+# stand where no logic stood: at a site reach of 34 um, one such buffer on the die's west edge lay 52.6 um from
+# a spare (run 025). At 30 um the farthest spare of a kind lies about 44 um away on the final layout, within
+# the 50 um that a metal fix at the top may run on M2 to M7. That takes about 1.8% of the placed cells, more
+# than the usual 1%, because of that spread.
 set spare_pitch 60
-set spare_site_reach 34
+set spare_site_reach 30
 set spare_reach 50
 
 # reports
