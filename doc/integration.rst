@@ -42,7 +42,7 @@ Your cluster grid must meet the M9 straps with its supply bumps. Sign-off feeds 
 Clocks
 ------
 
-``clk`` clocks the streams, the tiles and the SRAMs, at 714 ps in release 1.2 and 695 ps in release 1.3 (section *Release 1.3*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
+``clk`` clocks the streams, the tiles and the SRAMs, at 704 ps (714 ps in release 1.2; section *Release 1.3*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
 
 The L2 slice and the router balance their clocks to the macro's insertion delay, from the ``clk`` pin to the registers behind the ports. The spread of those registers' arrivals is the skew that you must allow for on the stream paths. Both come from ``make handoff``, which measures the rising arrival at every flip-flop of the top, midway between early and late, on the sign-off parasitics and with no driver outside the pin (``flow/lib/handoff_timing.tcl``, files ``wragby_ssa_clock_ss.txt``, ``_tt`` and ``_ff``).
 

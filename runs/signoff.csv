@@ -14,19 +14,19 @@ ssa_tile,wire_length_um,140542
 wragby_ssa,bench_backpressure_cycles,6653
 wragby_ssa,bench_dense_output_tile_cycles,256
 wragby_ssa,bench_output_tile_cycles,128
-wragby_ssa,cell_area_um2,4624.66
+wragby_ssa,cell_area_um2,4424.91
 wragby_ssa,core_area_um2,101397
 wragby_ssa,die_area_um2,104245
 wragby_ssa,excepted_endpoints,924
 wragby_ssa,exceptions,20
-wragby_ssa,hold_slack_ns,0.015009
+wragby_ssa,hold_slack_ns,0.009162
 wragby_ssa,max_delays_ns,11.954
 wragby_ssa,period_ns,0.704
-wragby_ssa,power_mw,154.188
-wragby_ssa,setup_slack_ns,0.0099
+wragby_ssa,power_mw,153.841
+wragby_ssa,setup_slack_ns,0.001688
 wragby_ssa,synth_cells,13148
 wragby_ssa,timed_endpoints,29161
-wragby_ssa,wire_length_um,625726
+wragby_ssa,wire_length_um,634861
 wragby_ssa_narrow_reads,bench_backpressure_cycles,6621
 wragby_ssa_narrow_reads,bench_dense_output_tile_cycles,256
 wragby_ssa_narrow_reads,bench_output_tile_cycles,128
