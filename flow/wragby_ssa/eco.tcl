@@ -232,6 +232,56 @@ if {[llength $trimmed]} {
 # repair the last misses on extracted wires
 source tools/hooks/routed_repair.tcl
 
+# speed up the stream outputs that sign-off's period leaves short
+# This stage times the layout at layout_period, and sign-off and flat timing at the SDC's own period, which is
+# shorter. The output budget counts from a reference register, and the one that flat timing picks can share
+# less of the output registers' clock path than the flow's does. On the layout of run 025 the repair above left
+# result_data[109] at +10.7 ps here, and flat timing on sign-off's extraction read -7.4 ps at 704 ps, with 12.5 ps
+# less common clock path. Every stream output whose setup slack at SS falls short of the setup margin plus the
+# difference of the two periods therefore has the buffers and inverters between its register and its port
+# swapped for the SLVT cell of the same size. Footprint and pins are the same, so no wire moves.
+set sdc_channel [open $sdc_file]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp {\n\s*set compute_period ([0-9.]+)} $sdc_text -> signoff_period]} {
+    error "eco: $sdc_file gives no compute_period"
+}
+source tools/hooks/extract.tcl
+set output_threshold [expr {$eco_setup_margin + $layout_period - $signoff_period}]
+set output_swaps 0
+set output_ports 0
+foreach port [get_ports {result_data* result_valid activation_ready weight_ready}] {
+    set slack [expr {[get_property $port slack_max] * 1.0}]
+    if {$slack >= $output_threshold} continue
+    incr output_ports
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {^(BUF|INV)} [$master getName]]} break
+        set faster [$db findMaster [regsub {_75t_(L|R)$} [$master getName] _75t_SL]]
+        if {$faster ne "NULL" && $faster ne $master} {
+            if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+                error "[$faster getName] and [$master getName] differ in size"
+            }
+            # A port's own buffer is held since the clock stage so that no repair removes it. The same
+            # buffer in a faster cell still stands there, so the hold is lifted for the swap alone.
+            if {[string match spare_* [$inst getName]]} { error "eco: spare [$inst getName] on a stream output" }
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster $faster
+            $inst setDoNotTouch $held
+            incr output_swaps
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+puts [format "eco: %d stream outputs below %.1f ps of setup at SS, %d buffers and inverters on them take SLVT" \
+    $output_ports $output_threshold $output_swaps]
+
 # mend the last slew misses
 # The routed repair left a scan net over the library's 320 ps slew limit by 22 ps (run 016). Each such net
 # gets a BUFx4 beside its driver. Only the new buffers are legalized, and only the split nets are routed
