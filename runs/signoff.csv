@@ -22,7 +22,7 @@ wragby_ssa,exceptions,20
 wragby_ssa,hold_slack_ns,0.009162
 wragby_ssa,max_delays_ns,11.954
 wragby_ssa,period_ns,0.704
-wragby_ssa,power_mw,153.841
+wragby_ssa,power_mw,153.842
 wragby_ssa,setup_slack_ns,0.001688
 wragby_ssa,synth_cells,13148
 wragby_ssa,timed_endpoints,29161
