@@ -3,7 +3,7 @@ Integration notes
 
 Wragby-SSA is delivered as one hard macro, ``wragby_ssa``, of 408.132 x 255.420 um. It contains eight copies of the hardened tile ``ssa_tile`` and fourteen SRAM macros. You place one macro in each compute cluster, with its north edge against the cluster's L2 slice and its south edge towards the cluster's fabric. Its ports and registers are in :doc:`interface`, and its design and budgets in :doc:`specification`.
 
-Unless a section names another run, the figures below come from run 014 (release 1.0, ``make signoff`` and ``make handoff`` on a clean checkout of commit f77c354). Release 1.3's own figures are in section *Release 1.3*.
+Unless a section names another run, the figures below come from run 014 (release 1.0, ``make signoff`` and ``make handoff`` on a clean checkout of commit f77c354). The present figures are in section *Changes from release 1.2*.
 
 Pins
 ----
@@ -42,7 +42,7 @@ Your cluster grid must meet the M9 straps with its supply bumps. Sign-off feeds 
 Clocks
 ------
 
-``clk`` clocks the streams, the tiles and the SRAMs, at 704 ps (714 ps in release 1.2; section *Release 1.3*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
+``clk`` clocks the streams, the tiles and the SRAMs, at 704 ps (714 ps in release 1.2; section *Changes from release 1.2*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
 
 The L2 slice and the router balance their clocks to the macro's insertion delay, from the ``clk`` pin to the registers behind the ports. The spread of those registers' arrivals is the skew that you must allow for on the stream paths. Both come from ``make handoff``, which measures the rising arrival at every flip-flop of the top, midway between early and late, on the sign-off parasitics and with no driver outside the pin (``flow/lib/handoff_timing.tcl``, files ``wragby_ssa_clock_ss.txt``, ``_tt`` and ``_ff``).
 
@@ -95,7 +95,7 @@ Chain    Clock     Path from ``scan_in[k]`` to ``scan_out[k]``                  
 =======  ========  ================================================================  ==================================
 0 to 7   ``clk``   chain 0 of tile k, chain 1 of tile k, then the top's own          2 x 2,628 in the tile; 5,916 in
                    flip-flops near tile k                                            all (5,917 in chain 7)
-8        ``hclk``  the top's own ``hclk`` flip-flops                                 89
+8        ``hclk``  the top's own ``hclk`` flip-flops                                 115
 =======  ========  ================================================================  ==================================
 
 Each flip-flop of a chain drives the next from its inverting output, so a chain inverts once for each flip-flop that it holds. ``make scan-sim`` (``scripts/scan_sim.py``) traces every chain in the final netlist, reports its length and polarity, and shifts a pattern through it.
@@ -186,31 +186,31 @@ Pin                                    Setup SS     Setup SS     Hold FF      Ho
 
 The whole top's worst slack is that of release 1.1, since no other path changed. ``make handoff`` writes release 1.2's views, the top's from the changed layout and the tile's of 1.1, and ``make handoff-check`` compares them with flat timing as before.
 
-Release 1.3
------------
+Changes from release 1.2
+------------------------
 
-Release 1.3 fits release 1.2's slot: the top's outline, pin names, pin shapes and pin layers are release 1.2's, and ``make handoff`` compares both levels' LEFs with the lists of release 1.2's pins (``flow/ssa_tile/pins.txt``, ``flow/wragby_ssa/pins.txt``). Only the obstructions may differ. The function, the registers and the behaviour at every port are release 1.2's, and ``ID`` still reads version 0x02.
+The macro fits release 1.2's slot: the top's outline, pin names, pin shapes and pin layers are release 1.2's, and ``make handoff`` compares both levels' LEFs with the lists of release 1.2's pins (``flow/ssa_tile/pins.txt``, ``flow/wragby_ssa/pins.txt``). Only the obstructions may differ. The registers and the behaviour at every port are release 1.2's, and ``ID`` still reads version 0x02, with one change at the AHB-Lite port: ``hresetn`` may fall at any time (section *Resets*), and a write to ``COMMAND`` takes one more wait state than in release 1.2 (7 in the bench's runs, within the interface's bound of 12).
 
-The part is not the 1.5 GHz grade. Its tiles meet 666 ps, but the top, and so the macro, is timed at 695 ps (1.439 GHz), the shortest period that its routed layout meets; release 1.2 was timed at 714 ps. Release 1.3's SDC replaces release 1.2's whole: read the new file for each mode, since its crossing and reset bounds and scan budgets are written out again, and the budgets count from the new tree's reference register.
+The part is not the 1.5 GHz grade. Its tiles meet 666 ps, but the top, and so the macro, is timed at 704 ps (1.420 GHz), which its routed layout meets with 1.6 ps of setup slack at SS in flat timing; release 1.2 was timed at 714 ps, and release 1.3, on an earlier layout of the top, at 695 ps. The SDC replaces release 1.2's whole: read the new file for each mode, since its crossing and reset bounds, its ``hresetn`` constraints and its scan budgets are written out again, and the budgets count from the new tree's reference register.
 
-The L2 slice and the router balance to the mean clock arrival at the top's flip-flops. The timing ECO trims the new tree to release 1.2's mean, and ``make flat-timing`` checks it against 1.2's within 10 ps. The figures below are from runs 023 and 024, on the sign-off parasitics, at 695 ps.
+The L2 slice and the router balance to the mean clock arrival at the top's flip-flops. The timing ECO trims the new tree to release 1.2's mean, and ``make flat-timing`` checks it against 1.2's within 10 ps. The figures below are from run 025, on the sign-off parasitics, at 704 ps.
 
 ================================================  ================================  ================================
-Figure                                            Release 1.3 (runs 023, 024)      Release 1.2 (run 017)
+Figure                                            Now (run 025)                     Release 1.2 (run 017)
 ================================================  ================================  ================================
-``clk`` period of the macro                       695 ps (tiles 666 ps)             714 ps
-mean arrival at the top's flip-flops, SS / FF     345.3 / 200.9 ps                  338.6 / 205.7 ps
-insertion to every flip-flop, SS (flat)           352.4 to 404.3 ps                 335.2 to 374.6 ps
-skew block-wide / in a tile, SS (flat)            52.0 / 17.2 ps                    39.4 / 28.2 ps
-stream inputs, setup SS / hold FF (flat)          +10.4 / +17.0 ps
-stream outputs, setup SS / hold FF (flat)         +4.0 / +69.0 ps
-power at the sustained workload, TT               155.3 mW                          149.6 mW
-static IR drop in the top, VDD / VSS              1.54 / 1.68%                      1.37 / 1.63%
+``clk`` period of the macro                       704 ps (tiles 666 ps)             714 ps
+mean arrival at the top's flip-flops, SS / FF     338.0 / 201.5 ps                  338.6 / 205.7 ps
+insertion to every flip-flop, SS (flat)           341.0 to 383.7 ps                 335.2 to 374.6 ps
+skew block-wide / in a tile, SS (flat)            42.7 / 17.2 ps                    39.4 / 28.2 ps
+stream inputs, setup SS / hold FF (flat)          +1.6 / +9.2 ps
+stream outputs, setup SS / hold FF (flat)         +12.8 / +65.5 ps
+power at the sustained workload, TT               153.8 mW                          149.6 mW
+static IR drop in the top, VDD / VSS              1.54 / 1.58%                      1.37 / 1.63%
 ================================================  ================================  ================================
 
-``make handoff`` gives the same arrivals with no driver outside the ``clk`` pin (files ``wragby_ssa_clock_ss.txt`` and ``_ff``): the port registers' mean is 324.3 ps at SS and 191.8 ps at FF. Its check read the top's views within 9.2 ps of flat timing for setup at SS, 5.7 ps for hold at SS and 2.6 ps for hold at FF, and both LEFs equal release 1.2's outline and pins.
+``make handoff`` gives the same arrivals with no driver outside the ``clk`` pin (files ``wragby_ssa_clock_ss.txt`` and ``_ff``): the port registers' mean is 317.4 ps at SS and 195.3 ps at FF. Its check read the top's views within 3.3 ps of flat timing for setup at SS, 7.9 ps for hold at SS and 3.7 ps for hold at FF, and both LEFs equal release 1.2's outline and pins.
 
-The power is taken at the macro's 695 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
+The power is taken at the macro's 704 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
 
 What was not run
 ----------------
@@ -220,4 +220,4 @@ What was not run
 - DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 014). Only M4.W.5 and M5.W.5 are checked over the whole GDS (``make metal-width``).
 - Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
 - The timing views are compared with flat timing for setup and hold at SS and for hold at FF. Setup at FF is not compared, and the TT views are read back only.
-- Sign-off of the top has one open item, its 666 ps goal (``signoff/pending``), since it is timed at 695 ps.
+- Sign-off of the top has one open item, its 666 ps goal (``signoff/pending``), since it is timed at 704 ps.

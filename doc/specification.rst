@@ -1,7 +1,7 @@
 Wragby-SSA specification
 ========================
 
-Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro for the slow corner (SS, 0.63 V, 100 C). Release 1.3 aims at 1.5 GHz (666 ps): the tile meets it, and the top, and so the block, is timed at 704 ps (1.420 GHz), the shortest period that its routed layout meets, since its stream ports missed 666 ps (section *Port budgets*). Release 1.2, the 1.4 GHz part, has the same function and ports and was timed at 714 ps. Its ports and registers are in :doc:`interface`.
+Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro for the slow corner (SS, 0.63 V, 100 C). Release 1.3 aims at 1.5 GHz (666 ps): the tile meets it, and the top, and so the block, is timed at 704 ps (1.420 GHz), which its routed layout meets with 1.6 ps of setup slack at SS in flat timing, since its stream ports missed 666 ps (section *Port budgets*). Release 1.2, the 1.4 GHz part, has the same function and ports and was timed at 714 ps. Its ports and registers are in :doc:`interface`.
 
 The engine is built from eight identical compute tiles (``ssa_tile``, instances ``u_tile_0`` to ``u_tile_7``) under the top level ``wragby_ssa``. The top holds fourteen SRAM macros, the stream ports, the sequencer and the AHB-Lite slave. ``COLUMNS`` is the number of PE columns per tile, and it is 4. The tile's RTL also elaborates at 2 or 3, but the top is written for 4 only, so a block built at 2 or 3 is a later derivative. Any other value stops elaboration.
 
@@ -206,13 +206,13 @@ tile utilization             68% at the start of placement
 Port budgets
 ~~~~~~~~~~~~
 
-The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps of setup and 10 ps of hold uncertainty, and ``hclk`` at 1,250 ps with 35 ps and 10 ps. The tile is timed at 666 ps. The top is timed at 704 ps: it missed 666 ps after three attempts, on its stream ports, between the absolute port budgets, the wires over the north tile row and the inputs' hold at FF (runs 022 and 023). Its routed layout, built at 714 ps, the longest period that the specification allows, meets 704 ps in its own timing and in flat timing with the tiles, on sign-off's extraction and on the flow's own, where the ``result_data`` outputs limit it (run 025). The layout's scripts build it at 714 ps, and the SDC states 704 ps for sign-off and hand-off. The 666 ps goal stays in its sign-off configuration, where it is the one open item. The stream and AHB-Lite budgets are absolute and do not follow the period: 375 ps at the stream inputs, 333 ps at the stream outputs and 690 ps on AHB-Lite. The bounds below follow the top's period and are derived again for each period.
+The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps of setup and 10 ps of hold uncertainty, and ``hclk`` at 1,250 ps with 35 ps and 10 ps. The tile is timed at 666 ps. The top is timed at 704 ps: it missed 666 ps after three attempts, on its stream ports, between the absolute port budgets, the wires over the north tile row and the inputs' hold at FF (runs 022 and 023). Its routed layout, built at 714 ps, the longest period that the specification allows, meets 704 ps in its own timing and in flat timing with the tiles, on sign-off's extraction and on the flow's own, where the stream inputs limit it (run 025). The layout's scripts build it at 714 ps, and the SDC states 704 ps for sign-off and hand-off. The 666 ps goal stays in its sign-off configuration, where it is the one open item. The stream and AHB-Lite budgets are absolute and do not follow the period: 375 ps at the stream inputs, 333 ps at the stream outputs and 690 ps on AHB-Lite. The bounds below follow the top's period and are derived again for each period.
 
 =================================  ================  ===================================================================
 Bound                              Figure            Derivation
 =================================  ================  ===================================================================
 ``rst_n`` to its synchronizers     704 ps            one ``clk`` period, in the functional and shift modes
-fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period, in both modes, with no hold check; its rise has the AHB-Lite budget
+fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period of each mode (10 ns in shift), with no hold check; its rise has the AHB-Lite budget
 command and status crossings       704 ps            one ``clk`` period in both directions and in both modes, with no hold check
 scan ports on ``clk``              70 ps             10% of the period for the tester's side
 scan ports on ``hclk``             125 ps            10% of the ``hclk`` period

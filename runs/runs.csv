@@ -55,3 +55,13 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 024,de283bb,ssa_tile,release run on a clean clone on a fresh machine (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
 024,de283bb,wragby_ssa,release run on a clean clone on a fresh machine (FAIL: open period goal alone),9.5,0.0,16.4,n/a,0,4630.3,34951
 024,0fefb35+swap,wragby_ssa,timing ECO at 714 ps with the stream SLVT swap in the clock stage (flow; not taken),14.9,0.0,3.7,n/a,0,4564.2,34355
+025,d55e94f,wragby_ssa,first layout of the fixed netlist: sign-off's timing of the top at 695 ps (not taken),-11.8,n/a,n/a,n/a,n/a,n/a,n/a
+025,07f423b,wragby_ssa,distribution registers beside their tiles: timing ECO at 714 ps (flow),5.4,n/a,16.3,n/a,n/a,n/a,n/a
+025,d6b6e9a,wragby_ssa,sign-off --record at 704 ps (FAIL: spare reach in faults),9.9,0.0,15.0,n/a,0,4624.7,n/a
+025,97a1dda,wragby_ssa,spares sited at 30 um: timing ECO at 714 ps (flow),10.8,n/a,7.1,n/a,n/a,n/a,33313
+025,d6b6e9a+late-spares,wragby_ssa,spares sited after placement's setup repair: timing ECO at 714 ps (flow; not taken),-21.0,n/a,12.8,n/a,n/a,n/a,n/a
+025,5c37258,wragby_ssa,stream output swap: timing ECO at 714 ps (flow),13.2,n/a,7.1,n/a,n/a,4424.9,33313
+025,8f1998b,ssa_tile,sign-off at 666 ps (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
+025,8f1998b,wragby_ssa,sign-off --record at 704 ps (OPEN: period goal),1.7,0.0,9.2,n/a,0,4424.9,33313
+025,8f1998b,ssa_tile,release run on a clean clone (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
+025,8f1998b,wragby_ssa,release run on a clean clone (FAIL: open period goal alone),1.7,0.0,9.2,n/a,0,4424.9,33313
