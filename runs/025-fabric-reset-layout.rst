@@ -170,3 +170,20 @@ differences as in the working folder (-3.3, -7.9 and -3.7 ps) and both LEFs equa
 
 The GDS files hold the dates of their records, so their sums change with every build; the tile's differed
 between two builds of this run, and run 024's note that the tile's stayed the same no longer holds.
+
+More DRC draws
+--------------
+
+The deck draws 214 of the top's 1,066 windows a run. On the final top layout of the working folder (the same
+``final.def`` as the release run's), the ``drc`` check was run again alone, each in a folder of its own:
+``signoff run signoff/wragby_ssa.toml --only drc --seed N`` for N = 1 to 7, two or three cores each, 27 to 41
+minutes a draw.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed     (each of the 7 draws)
+   note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+   note: 143956 to 146120 markers lie in 16 rules that stock blocks break too, and are not judged
+
+No draw found a judged marker. How many of the top's windows the draws reached together was not counted
+for this layout.
