@@ -235,9 +235,8 @@ source tools/hooks/routed_repair.tcl
 # speed up the stream outputs that sign-off's period leaves short
 # This stage times the layout at layout_period, and sign-off and flat timing at the SDC's own period, which is
 # shorter. The output budget counts from a reference register, and the one that flat timing picks can share
-# less of the output registers' clock path than the flow's does. On the layout of run 025 the repair above left
-# result_data[109] at +10.7 ps here, and flat timing on sign-off's extraction read -7.4 ps at 704 ps, with 12.5 ps
-# less common clock path. Every stream output whose setup slack at SS falls short of the setup margin plus the
+# less of the output registers' clock path than the flow's does (12.5 ps less for result_data[109] in run 025).
+# Every stream output whose setup slack at SS falls short of the setup margin plus the
 # difference of the two periods therefore has the buffers and inverters between its register and its port
 # swapped for the SLVT cell of the same size. Footprint and pins are the same, so no wire moves.
 set sdc_channel [open $sdc_file]
@@ -247,12 +246,23 @@ if {![regexp {\n\s*set compute_period ([0-9.]+)} $sdc_text -> signoff_period]} {
     error "eco: $sdc_file gives no compute_period"
 }
 source tools/hooks/extract.tcl
-set output_threshold [expr {$eco_setup_margin + $layout_period - $signoff_period}]
+set signoff_threshold [expr {$eco_setup_margin + $layout_period - $signoff_period}]
+
+# swap a cell's master, held or not
+# Port buffers are held since the clock stage so that no repair removes them, and the repairs hold the
+# buffers that they add. The same buffer in a faster cell still stands there, so the hold is lifted for the
+# swap alone.
+proc swap_held {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
 set output_swaps 0
 set output_ports 0
 foreach port [get_ports {result_data* result_valid activation_ready weight_ready}] {
     set slack [expr {[get_property $port slack_max] * 1.0}]
-    if {$slack >= $output_threshold} continue
+    if {$slack >= $signoff_threshold} continue
     incr output_ports
     set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
     while {$net ne "NULL"} {
@@ -267,20 +277,114 @@ foreach port [get_ports {result_data* result_valid activation_ready weight_ready
             if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
                 error "[$faster getName] and [$master getName] differ in size"
             }
-            # A port's own buffer is held since the clock stage so that no repair removes it. The same
-            # buffer in a faster cell still stands there, so the hold is lifted for the swap alone.
             if {[string match spare_* [$inst getName]]} { error "eco: spare [$inst getName] on a stream output" }
-            set held [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $inst swapMaster $faster
-            $inst setDoNotTouch $held
+            swap_held $inst $faster
             incr output_swaps
         }
         set net [[$inst findITerm A] getNet]
     }
 }
 puts [format "eco: %d stream outputs below %.1f ps of setup at SS, %d buffers and inverters on them take SLVT" \
-    $output_ports $output_threshold $output_swaps]
+    $output_ports $signoff_threshold $output_swaps]
+
+# speed up the stream inputs that sign-off's period leaves short
+# An input whose setup slack at SS falls short of the same threshold has the buffers and inverters between its
+# port and its register swapped for the SLVT cell of the same size, its hold buffers excepted. The swap also
+# shortens the path at FF, so it is taken back for any input whose hold slack at FF then falls below the hold
+# margin. Inputs that fan out before their register are left alone.
+set input_swaps 0
+set input_ports 0
+foreach port [get_ports {activation_valid activation_data* weight_valid weight_data* result_ready}] {
+    set chain {}
+    set pin ""
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set pin $load; break }
+        if {![string match hold* [$inst getName]]} { lappend chain $inst }
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {$pin eq "" || ![llength $chain]} continue
+    set endpoint [get_pins [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]
+    set setup [expr {[get_property $endpoint slack_max] * 1.0}]
+    if {$setup >= $signoff_threshold} continue
+    set swapped {}
+    foreach inst $chain {
+        set master [$inst getMaster]
+        set faster [$db findMaster [regsub {_75t_(L|R)$} [$master getName] _75t_SL]]
+        if {$faster eq "NULL" || $faster eq $master} continue
+        if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+            error "[$faster getName] and [$master getName] differ in size"
+        }
+        if {[string match spare_* [$inst getName]]} { error "eco: spare [$inst getName] on a stream input" }
+        swap_held $inst $faster
+        lappend swapped [list $inst $master]
+    }
+    if {![llength $swapped]} continue
+    set hold [expr {[get_property $endpoint slack_min] * 1.0}]
+    if {$hold < $eco_hold_margin} {
+        foreach item $swapped { swap_held {*}$item }
+        puts [format "eco: %s setup %.1f ps, its swap would leave %.1f ps of hold at FF, not taken" \
+            [get_full_name $port] $setup $hold]
+        continue
+    }
+    incr input_ports
+    incr input_swaps [llength $swapped]
+    puts [format "eco: %s setup %.1f ps now %.1f ps, hold %.1f ps" [get_full_name $port] $setup \
+        [expr {[get_property $endpoint slack_max] * 1.0}] $hold]
+}
+puts [format "eco: %d stream inputs below %.1f ps of setup at SS, %d buffers and inverters on them take SLVT" \
+    $input_ports $signoff_threshold $input_swaps]
+
+# speed up the other paths that sign-off's period leaves short
+# The routed repair aims at the setup margin at layout_period, so a path that it leaves near that margin
+# misses at the SDC's period. Each endpoint below the same threshold, worst first, has the gates and buffers of
+# its worst path swapped for the SLVT cell of the same size. Registers, hold buffers and spares keep their
+# cells. A path's swap is taken back if it leaves any hold slack at FF below the hold margin, or below the
+# worst hold slack before the swaps where that was already lower.
+set hold_floor [expr {min($eco_hold_margin, [worst_slack -min])}]
+set path_swaps 0
+set path_count 0
+set short_paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $signoff_threshold]
+foreach path $short_paths {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint slack_max] >= $signoff_threshold} continue
+    set start_inst [get_property [get_property $path startpoint] instance]
+    set swapped {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_property $pin instance]
+        if {$cell eq "" || $cell eq $start_inst} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} continue
+        if {[string match hold* [$inst getName]] || [string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+        set faster [$db findMaster [regsub {_75t_(L|R)$} [$master getName] _75t_SL]]
+        if {$faster eq "NULL" || $faster eq $master} continue
+        if {[$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+            error "[$faster getName] and [$master getName] differ in size"
+        }
+        swap_held $inst $faster
+        lappend swapped [list $inst $master]
+    }
+    if {![llength $swapped]} continue
+    if {[worst_slack -min] < $hold_floor} {
+        foreach item $swapped { swap_held {*}$item }
+        puts [format "eco: %s, the swap of its path would cut hold below %.1f ps, not taken" \
+            [get_full_name $endpoint] $hold_floor]
+        continue
+    }
+    incr path_count
+    incr path_swaps [llength $swapped]
+}
+puts [format "eco: %d endpoints below %.1f ps of setup at SS, %d cells on their paths take SLVT, setup %.1f ps, hold %.1f ps" \
+    $path_count $signoff_threshold $path_swaps [worst_slack -max] [worst_slack -min]]
 
 # mend the last slew misses
 # The routed repair left a scan net over the library's 320 ps slew limit by 22 ps (run 016). Each such net
