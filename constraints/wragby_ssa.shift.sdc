@@ -75,8 +75,8 @@ set_false_path -hold -fall_from [get_ports hresetn]
 
 # compute-domain reset
 # In test mode rst_n bypasses its synchronizer, but the tester still changes it with no fixed relation to the
-# clock edge, so it keeps the functional bound of one functional clk period (704 ps, constraints/wragby_ssa.func.sdc).
-set functional_period 704
+# clock edge, so it keeps the functional bound of one functional clk period (695 ps, constraints/wragby_ssa.func.sdc).
+set functional_period 695
 set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 # It is held steady through a shift, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.704,
-      "target_ns": 0.704
+      "period_ns": 0.695,
+      "target_ns": 0.695
     },
     {
       "port": "hclk",

@@ -286,8 +286,8 @@ These findings came from the review of the plan for the 1.5 GHz part, and F1 and
    * - S2
      - A level that misses 666 ps after three attempts, with the SDC still at 666 ps, passes its period goal and fails setup unlisted, so the release run fails.
      - medium
-     - A level that misses is given another period in its SDC, design file and every bound derived from the period, and the 0.666 goal stays as the one open row. The tile meets 666 ps. The top's routed layout, built at 714 ps, meets 704 ps in its own timing and in flat timing on both extractions, so the top is timed at 704 ps and its scripts still build it at 714 ps.
-     - the sign-off verdicts of runs 023 to 025, and ``signoff/pending``
+     - A level that misses is given another period in its SDC, design file and every bound derived from the period, and the 0.666 goal stays as the one open row. The tile meets 666 ps. The top's routed layout, built at 714 ps, meets 695 ps in its own timing and in flat timing on both extractions, so the top is timed at 695 ps and its scripts still build it at 714 ps.
+     - the sign-off verdicts of runs 023 to 026, and ``signoff/pending``
    * - S3
      - Copying the locked bench in alone fails the top's bench on the ID version and byte reads, and the functional ECO's patch step then fails on a bench that already holds its change.
      - medium

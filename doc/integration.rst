@@ -42,7 +42,7 @@ Your cluster grid must meet the M9 straps with its supply bumps. Sign-off feeds 
 Clocks
 ------
 
-``clk`` clocks the streams, the tiles and the SRAMs, at 704 ps (714 ps in release 1.2; section *Changes from release 1.2*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
+``clk`` clocks the streams, the tiles and the SRAMs, at 695 ps (714 ps in release 1.2; section *Changes from release 1.2*). ``hclk`` (1250 ps) clocks only the AHB-Lite slave and its side of the crossings, and is asynchronous to ``clk``. Every path between the two is bounded inside the macro, so at the cluster level you only declare them asynchronous. In scan shift both run at 10 ns.
 
 The L2 slice and the router balance their clocks to the macro's insertion delay, from the ``clk`` pin to the registers behind the ports. The spread of those registers' arrivals is the skew that you must allow for on the stream paths. Both come from ``make handoff``, which measures the rising arrival at every flip-flop of the top, midway between early and late, on the sign-off parasitics and with no driver outside the pin (``flow/lib/handoff_timing.tcl``, files ``wragby_ssa_clock_ss.txt``, ``_tt`` and ``_ff``).
 
@@ -73,7 +73,7 @@ Ports                                      Clock         Budget outside the macr
 ``ahb_*``                                  ``hclk``      690 ps each way
 ``hresetn``                                ``hclk``      rise 690 ps; fall asynchronous, at most 1,250 ps to the slave
 ``scan_in[8]``, ``scan_out[8]``            ``hclk``      125 ps each way
-``rst_n``                                  none          asynchronous, at most 704 ps to its synchronizers
+``rst_n``                                  none          asynchronous, at most 695 ps to its synchronizers
 =========================================  ============  =================================================
 
 In the SDC the budgets count from the clock arrival at one register of the top, the one nearest the mean arrival over all of the top's own flip-flops at SS, TT and FF at once on the sign-off parasitics, which the SDC names (``-reference_pin``) for every corner. Sign-off picks a register at each corner; in release 1.1 (run 017) the hand-off SDC's register lies within 0.2 ps of the mean at SS and at FF. The tiles' flip-flops don't count: sign-off of the top sees the tiles as blocks, and ``make flat-timing`` names the top's own register in its flat netlist.
@@ -122,7 +122,7 @@ To time the macro as a cell, read ``wragby_ssa.lef`` and the Liberty view of one
 ======  ==============  =====  ==========================================================================
 Corner  Compared        Bound  Reason
 ======  ==============  =====  ==========================================================================
-SS      setup and hold  10 ps  1.4% of the 704 ps period and below the 25 ps setup uncertainty, while a
+SS      setup and hold  10 ps  1.4% of the 695 ps period and below the 25 ps setup uncertainty, while a
                                driver counted into the arcs (25 ps) or a view of another corner lies well
                                outside it
 FF      hold            6 ps   the SS bound scaled by the fast corner's delays (the top's clock insertion
@@ -191,26 +191,26 @@ Changes from release 1.2
 
 The macro fits release 1.2's slot: the top's outline, pin names, pin shapes and pin layers are release 1.2's, and ``make handoff`` compares both levels' LEFs with the lists of release 1.2's pins (``flow/ssa_tile/pins.txt``, ``flow/wragby_ssa/pins.txt``). Only the obstructions may differ. The registers and the behaviour at every port are release 1.2's, and ``ID`` still reads version 0x02, with one change at the AHB-Lite port: ``hresetn`` may fall at any time (section *Resets*), and a write to ``COMMAND`` takes one more wait state than in release 1.2 (7 in the bench's runs, within the interface's bound of 12).
 
-The part is not the 1.5 GHz grade. Its tiles meet 666 ps, but the top, and so the macro, is timed at 704 ps (1.420 GHz), which its routed layout meets with 1.6 ps of setup slack at SS in flat timing; release 1.2 was timed at 714 ps, and release 1.3, on an earlier layout of the top, at 695 ps. The SDC replaces release 1.2's whole: read the new file for each mode, since its crossing and reset bounds, its ``hresetn`` constraints and its scan budgets are written out again, and the budgets count from the new tree's reference register.
+The part is not the 1.5 GHz grade. Its tiles meet 666 ps, but the top, and so the macro, is timed at 695 ps (1.439 GHz), as in release 1.3, which its routed layout meets with 3.8 ps of setup slack at SS in flat timing; release 1.2 was timed at 714 ps. The SDC replaces release 1.2's whole: read the new file for each mode, since its crossing and reset bounds, its ``hresetn`` constraints and its scan budgets are written out again, and the budgets count from the new tree's reference register.
 
-The L2 slice and the router balance to the mean clock arrival at the top's flip-flops. The timing ECO trims the new tree to release 1.2's mean, and ``make flat-timing`` checks it against 1.2's within 10 ps. The figures below are from run 025, on the sign-off parasitics, at 704 ps.
+The L2 slice and the router balance to the mean clock arrival at the top's flip-flops. The timing ECO trims the new tree to release 1.2's mean, and ``make flat-timing`` checks it against 1.2's within 10 ps. The figures below are from run 026, on the sign-off parasitics, at 695 ps.
 
 ================================================  ================================  ================================
-Figure                                            Now (run 025)                     Release 1.2 (run 017)
+Figure                                            Now (run 026)                     Release 1.2 (run 017)
 ================================================  ================================  ================================
-``clk`` period of the macro                       704 ps (tiles 666 ps)             714 ps
+``clk`` period of the macro                       695 ps (tiles 666 ps)             714 ps
 mean arrival at the top's flip-flops, SS / FF     338.0 / 201.5 ps                  338.6 / 205.7 ps
 insertion to every flip-flop, SS (flat)           341.0 to 383.7 ps                 335.2 to 374.6 ps
 skew block-wide / in a tile, SS (flat)            42.7 / 17.2 ps                    39.4 / 28.2 ps
-stream inputs, setup SS / hold FF (flat)          +1.6 / +9.2 ps
-stream outputs, setup SS / hold FF (flat)         +12.8 / +65.5 ps
-power at the sustained workload, TT               153.8 mW                          149.6 mW
-static IR drop in the top, VDD / VSS              1.54 / 1.58%                      1.37 / 1.63%
+stream inputs, setup SS / hold FF (flat)          +8.4 / +9.2 ps
+stream outputs, setup SS / hold FF (flat)         +3.8 / +65.5 ps
+power at the sustained workload, TT               154.7 mW                          149.6 mW
+static IR drop in the top, VDD / VSS              1.55 / 1.60%                      1.37 / 1.63%
 ================================================  ================================  ================================
 
 ``make handoff`` gives the same arrivals with no driver outside the ``clk`` pin (files ``wragby_ssa_clock_ss.txt`` and ``_ff``): the port registers' mean is 317.4 ps at SS and 195.3 ps at FF. Its check read the top's views within 3.3 ps of flat timing for setup at SS, 7.9 ps for hold at SS and 3.7 ps for hold at FF, and both LEFs equal release 1.2's outline and pins.
 
-The power is taken at the macro's 704 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
+The power is taken at the macro's 695 ps, with each SRAM's Liberty power plus 3 mW as an upper bound, so it is an estimate. A tile alone draws 4.10 mW at 666 ps (3.76 mW at 714 ps in release 1.2), and its own drop is 0.22%.
 
 What was not run
 ----------------
@@ -220,4 +220,4 @@ What was not run
 - DRC of the top was run on a sample of the die's windows (214 of 1,066 in run 014). Only M4.W.5 and M5.W.5 are checked over the whole GDS (``make metal-width``).
 - Flat timing of both levels is run at SS and FF only, with one tile netlist and one set of tile parasitics for all eight instances.
 - The timing views are compared with flat timing for setup and hold at SS and for hold at FF. Setup at FF is not compared, and the TT views are read back only.
-- Sign-off of the top has one open item, its 666 ps goal (``signoff/pending``), since it is timed at 704 ps.
+- Sign-off of the top has one open item, its 666 ps goal (``signoff/pending``), since it is timed at 695 ps.

@@ -14,7 +14,7 @@ Clocks, resets and test
 ==================  =====  =====  ===========================================================
 Port                Dir    Width  Description
 ==================  =====  =====  ===========================================================
-``clk``             in     1      compute clock, 704 ps (714 ps in release 1.2)
+``clk``             in     1      compute clock, 695 ps (714 ps in release 1.2)
 ``rst_n``           in     1      compute-domain reset, active low
 ``hclk``            in     1      fabric clock, 1250 ps, asynchronous to ``clk``
 ``hresetn``         in     1      fabric-domain reset, active low

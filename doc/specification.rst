@@ -206,14 +206,14 @@ tile utilization             68% at the start of placement
 Port budgets
 ~~~~~~~~~~~~
 
-The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps of setup and 10 ps of hold uncertainty, and ``hclk`` at 1,250 ps with 35 ps and 10 ps. The tile is timed at 666 ps. The top is timed at 704 ps: it missed 666 ps after three attempts, on its stream ports, between the absolute port budgets, the wires over the north tile row and the inputs' hold at FF (runs 022 and 023). Its routed layout, built at 714 ps, the longest period that the specification allows, meets 704 ps in its own timing and in flat timing with the tiles, on sign-off's extraction and on the flow's own, where the stream inputs limit it (run 025). The layout's scripts build it at 714 ps, and the SDC states 704 ps for sign-off and hand-off. The 666 ps goal stays in its sign-off configuration, where it is the one open item. The stream and AHB-Lite budgets are absolute and do not follow the period: 375 ps at the stream inputs, 333 ps at the stream outputs and 690 ps on AHB-Lite. The bounds below follow the top's period and are derived again for each period.
+The 1.5 GHz grade asks for ``clk`` at 666 ps in the functional mode, with 25 ps of setup and 10 ps of hold uncertainty, and ``hclk`` at 1,250 ps with 35 ps and 10 ps. The tile is timed at 666 ps. The top is timed at 695 ps: it missed 666 ps after three attempts, on its stream ports, between the absolute port budgets, the wires over the north tile row and the inputs' hold at FF (runs 022 and 023). Its routed layout, built at 714 ps, the longest period that the specification allows, meets 695 ps in its own timing and in flat timing with the tiles, on sign-off's extraction and on the flow's own (run 026). In flat timing the ``result_data`` outputs limit it on sign-off's extraction, and the sequencer's activation tile registers on the flow's. The layout's scripts build it at 714 ps, and the SDC states 695 ps for sign-off and hand-off. The 666 ps goal stays in its sign-off configuration, where it is the one open item. The stream and AHB-Lite budgets are absolute and do not follow the period: 375 ps at the stream inputs, 333 ps at the stream outputs and 690 ps on AHB-Lite. The bounds below follow the top's period and are derived again for each period.
 
 =================================  ================  ===================================================================
 Bound                              Figure            Derivation
 =================================  ================  ===================================================================
-``rst_n`` to its synchronizers     704 ps            one ``clk`` period, in the functional and shift modes
+``rst_n`` to its synchronizers     695 ps            one ``clk`` period, in the functional and shift modes
 fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period of each mode (10 ns in shift), with no hold check; its rise has the AHB-Lite budget
-command and status crossings       704 ps            one ``clk`` period in both directions and in both modes, with no hold check
+command and status crossings       695 ps            one ``clk`` period in both directions and in both modes, with no hold check
 scan ports on ``clk``              70 ps             10% of the period for the tester's side
 scan ports on ``hclk``             125 ps            10% of the ``hclk`` period
 shortest ``rst_n``                 4 ``clk`` cycles  2.82 ns holds two ``hclk`` edges 1.25 ns apart

@@ -11,7 +11,7 @@ ssa_tile,setup_slack_ns,0.034272
 ssa_tile,synth_cells,21988
 ssa_tile,timed_endpoints,21438
 ssa_tile,wire_length_um,140542
-wragby_ssa,bench_backpressure_cycles,6653
+wragby_ssa,bench_backpressure_cycles,6640
 wragby_ssa,bench_dense_output_tile_cycles,256
 wragby_ssa,bench_output_tile_cycles,128
 wragby_ssa,cell_area_um2,4424.91
@@ -20,10 +20,10 @@ wragby_ssa,die_area_um2,104245
 wragby_ssa,excepted_endpoints,924
 wragby_ssa,exceptions,20
 wragby_ssa,hold_slack_ns,0.009162
-wragby_ssa,max_delays_ns,11.954
-wragby_ssa,period_ns,0.704
-wragby_ssa,power_mw,153.842
-wragby_ssa,setup_slack_ns,0.001688
+wragby_ssa,max_delays_ns,11.945
+wragby_ssa,period_ns,0.695
+wragby_ssa,power_mw,154.74
+wragby_ssa,setup_slack_ns,0.008331
 wragby_ssa,synth_cells,13148
 wragby_ssa,timed_endpoints,29161
 wragby_ssa,wire_length_um,634861

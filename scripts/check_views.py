@@ -32,14 +32,14 @@ PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_ASAP7_75t_(L|R|SL)
 # The view is written from the same netlist and parasitics at the same corner. What still parts the two is
 # the view's form: each input pin is one lumped load where flat timing drives the port's wire as a network,
 # table points lie around the port's slew and load, and a hold arc pairs the latest capture clock with the
-# earliest data path over all of a port's flops. At SS, 10 ps is 1.4% of the 704 ps period and below the
+# earliest data path over all of a port's flops. At SS, 10 ps is 1.4% of the 695 ps period and below the
 # 25 ps setup uncertainty, and a driver counted into the arcs (25 ps at SS) or a view of another corner lies
 # well outside it. At FF only hold is compared, since setup there has over 100 ps to spare. Its bound is the
 # SS bound scaled by the fast corner's delays (clock insertion 185.6 ps against 298.2 ps at SS) and lies below
 # the 10 ps hold uncertainty, where an FF view written with the slow corner loaded, whose clock-to-output is
 # the slow one, lies far outside it.
 BOUNDS_PS = {"SS": {"setup": 10.0, "hold": 10.0}, "FF": {"hold": 6.0}}
-REASONS = {"SS": "1.4% of the 704 ps period, below the 25 ps setup uncertainty",
+REASONS = {"SS": "1.4% of the 695 ps period, below the 25 ps setup uncertainty",
            "FF": "the SS bound scaled by the fast corner's delays, below the 10 ps hold uncertainty"}
 
 

@@ -426,8 +426,8 @@ needs = ["build/ssa_tile/final.gds", "build/wragby_ssa/final.gds"]
 
 # release 1.3 clock
 # The 1.5 GHz speed grade's 666 ps; the limits allow up to 714 ps, which release 1.2 used. The top missed
-# 666 ps and is timed at 704 ps, the shortest period that its routed layout meets, so this goal stands
-# open in signoff/pending.
+# 666 ps and is timed at 695 ps, which its routed layout meets, so this goal stands open in
+# signoff/pending.
 [[goal]]
 figure = "period_ns"
 max = 0.666

@@ -9,7 +9,7 @@ set sdc_file constraints/wragby_ssa.func.sdc
 # layout period
 # The layout is built at 714 ps, the period at which these scripts route and close (run 023): at 700 ps global
 # route overflowed between the staging SRAMs. Synthesis and every stage give it to the SDC as ::build_period,
-# and sign-off times the routed layout at the SDC's own 704 ps, the shortest period that it meets (run 025).
+# and sign-off times the routed layout at the SDC's own period, which is shorter.
 # Block views and checks read the SDC without it.
 set layout_period 714
 set tile_views build/ssa_tile/views
