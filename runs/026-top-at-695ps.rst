@@ -100,6 +100,34 @@ ps) and both LEFs equal to release 1.2's pins. ``make top-picture`` gave the sam
    fce5c21d381521d52e384275165e1a68e395edb24b159fccfc3c591c136f8ebb  build/wragby_ssa/final.def
    4cb0fecbc2fa99fa56f73bcf6abbe382b1d9938ccb4a2b6537a288220491c0d4  build/ssa_tile/final.def
 
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 02cdc50, beside the project's other checkouts,
+under an empty environment and home, with an empty build folder. Both levels were built from synthesis at
+the default thread count (6), and both ``final.def`` files are byte for byte those above:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS ssa_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail period_ns: 0.695 (at most 0.666) [open: 1.5 GHz is not met: ...]
+   PASS  faults       6 of 6 items passed, 115 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wragby_ssa (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+   SS inputs setup 8.4, hold 40.1; outputs setup 3.8, hold 114.1; mean arrival 338.0 ps, -0.6 from release 1.2's 338.6
+   FF inputs setup 128.5, hold 9.2; outputs setup 144.9, hold 65.5; mean arrival 201.5 ps, -4.2 from release 1.2's 205.7
+   checks: PASS
+
+Under the release bars the open period goal fails the top, and ``make signoff`` ends with "signoff: FAIL
+(wragby_ssa)"; every other check of both levels passed and every recorded figure was met.
+
+``make handoff`` in the same clone then wrote both levels' views and passed its check, with the same
+differences as in the working folder (-3.3, -7.9 and -3.7 ps) and both LEFs equal to release 1.2's pins.
+``.ci/run`` passed on another clean clone of 02cdc50 under an empty environment and home in 860 s.
+
 Not done
 --------
 

@@ -69,3 +69,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 026,5c37258+695ps,wragby_ssa,flat timing of run 025's layout at 695 ps on the flow's extraction (FAIL),-7.4,-16.1,7.0,n/a,n/a,4424.9,33313
 026,278e4e3+695ps,wragby_ssa,path and input swaps: timing ECO at 714 ps (flow),21.5,n/a,7.1,n/a,n/a,4424.9,33313
 026,278e4e3+695ps,wragby_ssa,sign-off --record at 695 ps (OPEN: period goal),8.3,0.0,9.2,n/a,0,4424.9,33313
+026,02cdc50,ssa_tile,release run on a clean clone (PASS),34.3,0.0,16.9,n/a,0,4239.2,27356
+026,02cdc50,wragby_ssa,release run on a clean clone (FAIL: open period goal alone),8.3,0.0,9.2,n/a,0,4424.9,33313

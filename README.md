@@ -12,7 +12,7 @@ Release 1.3 is the 1.5 GHz grade (666 ps at SS) in release 1.2's outline, pins a
 
 Main is release 1.3 with one fix: `hresetn` may fall at any time, and the AHB-Lite slave starts no command from a torn reset (`rtl/top/ahb_regs.sv`; tested by `+test=reset_fabric +then=reset_fabric_edges`, whose falls the simulator's runs tear with `tb/top/reset_tear.sv`). A write to `COMMAND` takes one more wait state for it (7 in the bench's runs, within the interface's 12). The tile is release 1.3's, byte for byte. The top has a layout of its own: each tile's distribution registers stand beside their tile (`flow/lib/near_pins.tcl`), its spares are sited at 30 um, and the timing ECO puts in SLVT the cells of every path that the SDC's period leaves short at the layout's 714 ps. The top is timed at **695 ps** (1.439 GHz), as in release 1.3, with 8.3 ps of setup slack at SS in sign-off and 3.8 ps in flat timing. **1.5 GHz is not met**, and the top's 666 ps goal is the one open item in `signoff/pending`.
 
-`make signoff-top SIGNOFF_ARGS=--record` on the top's final layout (run 026) gave **SIGNOFF OPEN** for `wragby_ssa` on its open period goal alone (29 checks passed), with the tile's sign-off of release 1.3 standing, and `make checks`, `make handoff` and its check passed. The release run on a clean checkout has not been run on this layout.
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 02cdc50, with an empty build folder (run 026), gave **SIGNOFF PASS** for `ssa_tile` (29 checks, every figure equal to the record) and **SIGNOFF FAIL** for `wragby_ssa` on its open period goal alone (30 checks passed, every figure equal to the record), since an open item fails a release run; `make checks` passed there, and so did `make handoff` and its check. Both final DEF files were byte for byte those of the working folder's `--record` runs.
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: `make ci` from an empty home (707 s on a clean clone of 8f1998b) |
+| `.ci/run` | the test command: `make ci` from an empty home (860 s on a clean clone of 02cdc50) |
 | `make ci` | the function checks of both levels, the tile to its final layout, the top through its timing ECO, the equivalence proofs, the early checks and the floorplan check |
 | `make signoff` | every level from a clean checkout to GDS, the timing ECOs included, then the sign-off command on `ssa_tile` and `wragby_ssa`, and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, the comparison of both LEFs with release 1.2's pins, then `make handoff-check` |
