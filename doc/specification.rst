@@ -1,7 +1,7 @@
 Wragby-SSA specification
 ========================
 
-Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro for the slow corner (SS, 0.63 V, 100 C). Release 1.3 aims at 1.5 GHz (666 ps): the tile meets it, and the top, and so the block, is timed at 704 ps (1.420 GHz), which its routed layout meets with 1.6 ps of setup slack at SS in flat timing, since its stream ports missed 666 ps (section *Port budgets*). Release 1.2, the 1.4 GHz part, has the same function and ports and was timed at 714 ps. Its ports and registers are in :doc:`interface`.
+Wragby-SSA is the block-sparse FP8 systolic matrix engine of one compute cluster of the training accelerator. It multiplies an activation tile of 8 pixels by K reduction channels with a layer of weights pruned to at most four nonzeros in every block of eight, and returns 8 x ``COLUMNS`` output channels of each pixel as FP32. It is hardened as an ASAP7 macro for the slow corner (SS, 0.63 V, 100 C). Release 1.3 aims at 1.5 GHz (666 ps): the tile meets it, and the top, and so the block, is timed at 695 ps (1.439 GHz), which its routed layout meets with 3.8 ps of setup slack at SS in flat timing, since its stream ports missed 666 ps (section *Port budgets*). Release 1.2, the 1.4 GHz part, has the same function and ports and was timed at 714 ps. Its ports and registers are in :doc:`interface`.
 
 The engine is built from eight identical compute tiles (``ssa_tile``, instances ``u_tile_0`` to ``u_tile_7``) under the top level ``wragby_ssa``. The top holds fourteen SRAM macros, the stream ports, the sequencer and the AHB-Lite slave. ``COLUMNS`` is the number of PE columns per tile, and it is 4. The tile's RTL also elaborates at 2 or 3, but the top is written for 4 only, so a block built at 2 or 3 is a later derivative. Any other value stops elaboration.
 
@@ -141,7 +141,7 @@ Clocks, resets and crossings
 
 ``rst_n`` enters a ``reset_sync`` of two stages on ``clk``. Its output is the compute domain's synchronous reset, so the domain enters reset two or three edges after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises. The stream handshake outputs are flip-flops cleared by that reset at the same edge as the logic behind them, so they never change between ``clk`` edges. In test mode the reset synchronizer is bypassed. The tiles take the reset from the distribution registers like any other strobe, so they enter reset one edge after the rest of the domain and leave it three edges later. The AHB slave takes ``hresetn`` with no added stage, so that a transfer in the first cycle after its release is served. ``hresetn`` may fall at any time, so at the first ``hclk`` edge after a fall some of the slave's flip-flops may take the reset and the others their next value, and at the edge after that all take it. The slave therefore starts a command only from the second cycle of its data phase on, and only while every flip-flop of the command's state is away from its reset value: the phase, the flag of that second cycle, the data phase's address and ``ahb_hreadyout``. It takes the layer's fields from copies of ``LAYER`` and ``TILES`` that follow the registers one cycle behind and have no reset. A command whose address phase ends at a torn edge is never started, since its second cycle begins at the edge that resets the whole slave, and a command in its data phase is started with the fields that the registers held before the fall, or not at all.
 
-``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle, which always holds one edge that samples it low at every flip-flop of the slave. Every register that ``rst_n`` resets takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.82 ns at 704 ps) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
+``rst_n`` must stay low for at least four ``clk`` cycles, with ``hclk`` running, and ``hresetn`` for at least one ``hclk`` cycle, which always holds one edge that samples it low at every flip-flop of the slave. Every register that ``rst_n`` resets takes it at a single edge, and the synchronizer's two stages, the three distribution stages and the tile, which has no synchronizer of its own, only delay the reset, so the length of ``rst_n`` is set by the ``sync_2ff`` that resets the ``hclk`` side of the crossings. Four ``clk`` cycles (2.78 ns at 695 ps) always hold two ``hclk`` edges (1.25 ns apart), so at least one of them samples ``rst_n`` low cleanly whatever the phase of ``hclk``.
 
 A command crosses from ``hclk`` to ``clk`` by a four-phase handshake. The command bank (the layer's fields) is written in ``hclk`` when the handshake is idle and held until it is answered. It has no reset. The request and the answer flags on the ``hclk`` side are reset by the compute domain's reset as seen in ``hclk`` (``rst_n`` through a ``sync_2ff``), not by ``hresetn``. A fabric reset therefore never clears a command in flight, and the command is queued as written or, if the compute domain refuses it, not at all. The ``clk`` side is reset by the compute domain's reset. After that reset it waits until the request is low before it answers any, and it drives a ready level that is low meanwhile. The ``hclk`` side abandons a request with ERROR when it sees that level low or the compute domain in reset.
 
@@ -216,7 +216,7 @@ fall of ``hresetn`` to the slave   1,250 ps          one ``hclk`` period of each
 command and status crossings       695 ps            one ``clk`` period in both directions and in both modes, with no hold check
 scan ports on ``clk``              70 ps             10% of the period for the tester's side
 scan ports on ``hclk``             125 ps            10% of the ``hclk`` period
-shortest ``rst_n``                 4 ``clk`` cycles  2.82 ns holds two ``hclk`` edges 1.25 ns apart
+shortest ``rst_n``                 4 ``clk`` cycles  2.78 ns holds two ``hclk`` edges 1.25 ns apart
 =================================  ================  ===================================================================
 
 The tile's budgets, at 666 ps, are the delays outside its pins that the top's own paths give. They were measured on release 1.2's final layouts under the 666 ps constraints at SS, with the top's wires extracted and the tiles timed by their views (``scripts/endpoint_classes.tcl``). An input's figure is its latest arrival at the tile pin after the mean clock arrival over the top's flip-flops, to which the top balances the tiles' flip-flops, and an output's is how long before the next mean arrival its data must reach the pin. Each budget adds 30 ps for a new top layout and is rounded up to 10 ps.
