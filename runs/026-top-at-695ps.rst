@@ -128,6 +128,24 @@ Under the release bars the open period goal fails the top, and ``make signoff`` 
 differences as in the working folder (-3.3, -7.9 and -3.7 ps) and both LEFs equal to release 1.2's pins.
 ``.ci/run`` passed on another clean clone of 02cdc50 under an empty environment and home in 860 s.
 
+More DRC draws
+--------------
+
+The deck draws 214 of the top's 1,066 windows a run. On the final top layout of the working folder (the same
+``final.def`` as the release run's), the ``drc`` check was run again alone, each in a folder of its own:
+``signoff run signoff/wragby_ssa.toml --only drc --seed N`` for N = 1 to 7, two or three cores each, 27 to 42
+minutes a draw.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed     (each of the 7 draws)
+   note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+   note: 143956 to 146120 markers lie in 16 rules that stock blocks break too, and are not judged
+
+No draw found a judged marker. Keyed by the centre of the cell shapes in each window's GDS, rounded to 1 um,
+the seven draws and sign-off's own reached 718 different windows. This count was made by a short script
+outside the repository and is not a check.
+
 Not done
 --------
 

@@ -97,7 +97,7 @@ You need the tools named in `tools/README.rst`, the ASAP7 platform of the open f
 - The stream inputs' hold is still repaired in the clock stage on estimated wires, and the stream gates' SLVT swap is in the timing ECO (finding E3). Release 1.3 tried both on extracted wires and in the clock stage, and neither converged (runs 022 to 024).
 - The sign-off's mutant check counts two survivors among the top's 20 control mutants (18 caught). The status crossing's load enable is caught only by the simulator's runs of the top bench (`tb/top/crossing_checks.sv`), since the sign-off's bench may not reach inside the design. The command bank loaded in every cycle changes nothing that a port shows at the interface's clocks (`tb/README.rst`). The tile's five survivors on the window's half pointer stand as `tb/README.rst` explains.
 - The fabric-reset test tears the slave's reset only in the simulator's runs, whose model (`tb/top/reset_tear.sv`) is bound into the design. The sign-off's bench runs the same tries with every flip-flop taking the reset at one edge.
-- The top's DRC deck draws a sample of windows a run. On release 1.3's final layouts, 17 more draws of the top and 7 of the tile found no judged marker (run 024): together they reached every window of the tile and about 800 of the top's 1,066. The tile is unchanged since. On run 025's top layout, which differs from main's only in the Vt of the cells that run 026 swapped, seven more draws (seeds 1 to 7) found no judged marker either; how many windows they reached together was not counted. Main's top layout has had sign-off's own draw alone. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked in the windows that no draw reached.
+- The top's DRC deck draws a sample of windows a run. On release 1.3's final layouts, 17 more draws of the top and 7 of the tile found no judged marker (run 024): together they reached every window of the tile and about 800 of the top's 1,066. The tile is unchanged since. On main's top layout, seven more draws (seeds 1 to 7, run 026) found no judged marker either; with sign-off's own draw they reached about 720 of its 1,066 windows. `make metal-width` checks M4.W.5 and M5.W.5 over the whole of both GDS files. No other rule is checked in the windows that no draw reached.
 - Scan capture and fault coverage are not measured. Only the shift is simulated.
 - Under `--release` an open item fails, so the release run ends with the top's SIGNOFF FAIL on its period goal alone, where a plain run gives SIGNOFF OPEN.
 - The top's own logic and the tile are well below the requirements' estimates (13,148 and 21,988 synthesized cells against 28,000 and 39,000). `COLUMNS` is at its largest accepted value, 4, and no logic is added to reach a size.
